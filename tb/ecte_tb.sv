@@ -1,0 +1,1779 @@
+module ecte_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ecte_model_pkg::*;
+  import ecte_bench_pkg::*;
+
+  localparam bit [11:0] CTRL = 12'h000;
+  localparam bit [11:0] TX_DISABLE = 12'h004;
+  localparam bit [11:0] TIMEOUT = 12'h008;
+  localparam bit [11:0] STATUS = 12'h00c;
+  localparam bit [11:0] RX_GOOD = 12'h100;
+  localparam bit [11:0] RX_BAD = 12'h120;
+  localparam bit [11:0] MSG_REBUILT = 12'h140;
+  localparam bit [11:0] MSG_LOST = 12'h144;
+  localparam bit [11:0] FRAG_DISCARD = 12'h148;
+  localparam bit [11:0] MSG_SENT = 12'h14c;
+  localparam bit [11:0] DMA_ERRORS = 12'h150;
+  localparam bit [11:0] COEF = 12'h800;
+
+  localparam real RAIL_PERIOD_NS = 1.28;
+
+  // clocks
+  real core_period_ns = 0.7092;
+  longint core_half_ps = 355;
+  logic core_clk = 1'b0;
+  logic [7:0] rail_rx_clk = '0;
+  logic [7:0] rail_tx_clk = '0;
+  int core_edges = 0;
+
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text))
+      core_period_ns = text.atoreal();
+    core_half_ps = $rtoi(core_period_ns * 500.0 + 0.5);
+    #0.2;
+    forever begin
+      #(core_half_ps / 1000.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  always @(posedge core_clk)
+    core_edges++;
+
+  for (genvar r = 0; r < RAILS; r++) begin : g_clock
+    // rail clocks share the MAC period but not its phase
+    initial begin
+      #(0.25 + 0.137 * r);
+      forever begin
+        #(RAIL_PERIOD_NS / 2.0);
+        rail_rx_clk[r] = ~rail_rx_clk[r];
+      end
+    end
+    initial begin
+      #(0.31 + 0.151 * r);
+      forever begin
+        #(RAIL_PERIOD_NS / 2.0);
+        rail_tx_clk[r] = ~rail_tx_clk[r];
+      end
+    end
+  end
+
+  // resets start high so that their fall clears the synchronizers at once
+  logic core_rst_n = 1'b1;
+  logic [7:0] rail_rx_rst_n = '1;
+  logic [7:0] rail_tx_rst_n = '1;
+  logic armed = 1'b0;
+
+  // dut ports
+  logic          scan_en = 1'b0;
+  logic          scan_mode = 1'b0;
+  logic [25:0]   scan_in = '0;
+  logic [25:0]   scan_out;
+  logic [7:0]    rail_rx_valid;
+  logic [7:0]    rail_rx_ready;
+  logic [2047:0] rail_rx_data;
+  logic [7:0]    rail_rx_start;
+  logic [7:0]    rail_rx_end;
+  logic [47:0]   rail_rx_bytes;
+  logic [7:0]    rail_tx_valid;
+  logic [7:0]    rail_tx_ready;
+  logic [2047:0] rail_tx_data;
+  logic [7:0]    rail_tx_start;
+  logic [7:0]    rail_tx_end;
+  logic [47:0]   rail_tx_bytes;
+  logic          dma_in_valid;
+  logic          dma_in_ready;
+  logic [1023:0] dma_in_data;
+  logic [63:0]   dma_in_desc;
+  logic          dma_in_start;
+  logic          dma_in_end;
+  logic          dma_out_valid;
+  logic          dma_out_ready;
+  logic [1023:0] dma_out_data;
+  logic [63:0]   dma_out_desc;
+  logic          dma_out_start;
+  logic          dma_out_end;
+  logic          axil_awvalid;
+  logic          axil_awready;
+  logic [11:0]   axil_awaddr;
+  logic [2:0]    axil_awprot;
+  logic          axil_wvalid;
+  logic          axil_wready;
+  logic [31:0]   axil_wdata;
+  logic [3:0]    axil_wstrb;
+  logic          axil_bvalid;
+  logic          axil_bready;
+  logic [1:0]    axil_bresp;
+  logic          axil_arvalid;
+  logic          axil_arready;
+  logic [11:0]   axil_araddr;
+  logic [2:0]    axil_arprot;
+  logic          axil_rvalid;
+  logic          axil_rready;
+  logic [31:0]   axil_rdata;
+  logic [1:0]    axil_rresp;
+  logic          cfg_clk_out;
+
+  ecte_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .rail_rx_clk   (rail_rx_clk),
+    .rail_rx_rst_n (rail_rx_rst_n),
+    .rail_rx_valid (rail_rx_valid),
+    .rail_rx_ready (rail_rx_ready),
+    .rail_rx_data  (rail_rx_data),
+    .rail_rx_start (rail_rx_start),
+    .rail_rx_end   (rail_rx_end),
+    .rail_rx_bytes (rail_rx_bytes),
+    .rail_tx_clk   (rail_tx_clk),
+    .rail_tx_rst_n (rail_tx_rst_n),
+    .rail_tx_valid (rail_tx_valid),
+    .rail_tx_ready (rail_tx_ready),
+    .rail_tx_data  (rail_tx_data),
+    .rail_tx_start (rail_tx_start),
+    .rail_tx_end   (rail_tx_end),
+    .rail_tx_bytes (rail_tx_bytes),
+    .dma_in_valid  (dma_in_valid),
+    .dma_in_ready  (dma_in_ready),
+    .dma_in_data   (dma_in_data),
+    .dma_in_desc   (dma_in_desc),
+    .dma_in_start  (dma_in_start),
+    .dma_in_end    (dma_in_end),
+    .dma_out_valid (dma_out_valid),
+    .dma_out_ready (dma_out_ready),
+    .dma_out_data  (dma_out_data),
+    .dma_out_desc  (dma_out_desc),
+    .dma_out_start (dma_out_start),
+    .dma_out_end   (dma_out_end),
+    .axil_awvalid  (axil_awvalid),
+    .axil_awready  (axil_awready),
+    .axil_awaddr   (axil_awaddr),
+    .axil_awprot   (axil_awprot),
+    .axil_wvalid   (axil_wvalid),
+    .axil_wready   (axil_wready),
+    .axil_wdata    (axil_wdata),
+    .axil_wstrb    (axil_wstrb),
+    .axil_bvalid   (axil_bvalid),
+    .axil_bready   (axil_bready),
+    .axil_bresp    (axil_bresp),
+    .axil_arvalid  (axil_arvalid),
+    .axil_arready  (axil_arready),
+    .axil_araddr   (axil_araddr),
+    .axil_arprot   (axil_arprot),
+    .axil_rvalid   (axil_rvalid),
+    .axil_rready   (axil_rready),
+    .axil_rdata    (axil_rdata),
+    .axil_rresp    (axil_rresp),
+    .cfg_clk_out   (cfg_clk_out)
+  );
+
+  // rail agents
+  logic [255:0] source_data [RAILS];
+  logic [5:0] source_bytes [RAILS];
+
+  for (genvar r = 0; r < RAILS; r++) begin : g_rail
+    ecte_rail_source #(.RAIL(r)) u_source (
+      .clk        (rail_rx_clk[r]),
+      .rail_rst_n (rail_rx_rst_n[r]),
+      .core_rst_n (core_rst_n),
+      .ready      (rail_rx_ready[r]),
+      .valid      (rail_rx_valid[r]),
+      .data       (source_data[r]),
+      .start      (rail_rx_start[r]),
+      .last       (rail_rx_end[r]),
+      .bytes      (source_bytes[r])
+    );
+
+    assign rail_rx_data[256*r +: 256] = source_data[r];
+    assign rail_rx_bytes[6*r +: 6] = source_bytes[r];
+
+    ecte_rail_sink #(.RAIL(r)) u_sink (
+      .clk        (rail_tx_clk[r]),
+      .rail_rst_n (rail_tx_rst_n[r]),
+      .core_rst_n (core_rst_n),
+      .armed      (armed),
+      .valid      (rail_tx_valid[r]),
+      .ready      (rail_tx_ready[r]),
+      .data       (rail_tx_data[256*r +: 256]),
+      .start      (rail_tx_start[r]),
+      .last       (rail_tx_end[r]),
+      .bytes      (rail_tx_bytes[6*r +: 6])
+    );
+
+    ecte_stream_check #(.WIDTH(264), .SOURCE_IS_DUT(0), .NAME("rail_rx"), .INDEX(r)) u_rx_check (
+      .clk      (rail_rx_clk[r]),
+      .armed    (armed),
+      .in_reset (!rail_rx_rst_n[r] || !core_rst_n),
+      .valid    (rail_rx_valid[r]),
+      .ready    (rail_rx_ready[r]),
+      .payload  ({rail_rx_data[256*r +: 256], rail_rx_start[r], rail_rx_end[r], rail_rx_bytes[6*r +: 6]})
+    );
+
+    ecte_stream_check #(.WIDTH(264), .SOURCE_IS_DUT(1), .NAME("rail_tx"), .INDEX(r)) u_tx_check (
+      .clk      (rail_tx_clk[r]),
+      .armed    (armed),
+      .in_reset (!rail_tx_rst_n[r] || !core_rst_n),
+      .valid    (rail_tx_valid[r]),
+      .ready    (rail_tx_ready[r]),
+      .payload  ({rail_tx_data[256*r +: 256], rail_tx_start[r], rail_tx_end[r], rail_tx_bytes[6*r +: 6]})
+    );
+
+    // receive enable gates every rail_rx_ready
+    always @(posedge rail_rx_clk[r])
+      if (armed && rail_rx_ready[r] === 1'b1 && !rx_enable_model && $realtime > rx_disable_ns + 16.0)
+        fail($sformatf("rail_rx_ready[%0d] high while receive is disabled", r), $realtime);
+  end
+
+  // host agents
+  ecte_dma_source u_dma_source (
+    .clk        (core_clk),
+    .core_rst_n (core_rst_n),
+    .ready      (dma_in_ready),
+    .valid      (dma_in_valid),
+    .data       (dma_in_data),
+    .desc       (dma_in_desc),
+    .start      (dma_in_start),
+    .last       (dma_in_end)
+  );
+
+  ecte_dma_sink u_dma_sink (
+    .clk        (core_clk),
+    .core_rst_n (core_rst_n),
+    .armed      (armed),
+    .valid      (dma_out_valid),
+    .ready      (dma_out_ready),
+    .data       (dma_out_data),
+    .desc       (dma_out_desc),
+    .start      (dma_out_start),
+    .last       (dma_out_end)
+  );
+
+  ecte_stream_check #(.WIDTH(1024+64+2), .SOURCE_IS_DUT(0), .NAME("dma_in")) u_dma_in_check (
+    .clk      (core_clk),
+    .armed    (armed),
+    .in_reset (!core_rst_n),
+    .valid    (dma_in_valid),
+    .ready    (dma_in_ready),
+    .payload  ({dma_in_data, dma_in_desc, dma_in_start, dma_in_end})
+  );
+
+  ecte_stream_check #(.WIDTH(1024+64+2), .SOURCE_IS_DUT(1), .NAME("dma_out")) u_dma_out_check (
+    .clk      (core_clk),
+    .armed    (armed),
+    .in_reset (!core_rst_n),
+    .valid    (dma_out_valid),
+    .ready    (dma_out_ready),
+    .payload  ({dma_out_data, dma_out_desc, dma_out_start, dma_out_end})
+  );
+
+  // control agent
+  ecte_axil_master u_axil (
+    .clk        (cfg_clk_out),
+    .core_rst_n (core_rst_n),
+    .armed      (armed),
+    .awvalid    (axil_awvalid),
+    .awready    (axil_awready),
+    .awaddr     (axil_awaddr),
+    .awprot     (axil_awprot),
+    .wvalid     (axil_wvalid),
+    .wready     (axil_wready),
+    .wdata      (axil_wdata),
+    .wstrb      (axil_wstrb),
+    .bvalid     (axil_bvalid),
+    .bready     (axil_bready),
+    .bresp      (axil_bresp),
+    .arvalid    (axil_arvalid),
+    .arready    (axil_arready),
+    .araddr     (axil_araddr),
+    .arprot     (axil_arprot),
+    .rvalid     (axil_rvalid),
+    .rready     (axil_rready),
+    .rdata      (axil_rdata),
+    .rresp      (axil_rresp)
+  );
+
+  ecte_stream_check #(.WIDTH(12), .SOURCE_IS_DUT(0), .NAME("axil_aw")) u_aw_check (
+    .clk (cfg_clk_out), .armed (armed), .in_reset (!core_rst_n),
+    .valid (axil_awvalid), .ready (axil_awready), .payload (axil_awaddr)
+  );
+
+  ecte_stream_check #(.WIDTH(32), .SOURCE_IS_DUT(0), .NAME("axil_w")) u_w_check (
+    .clk (cfg_clk_out), .armed (armed), .in_reset (!core_rst_n),
+    .valid (axil_wvalid), .ready (axil_wready), .payload (axil_wdata)
+  );
+
+  ecte_stream_check #(.WIDTH(2), .SOURCE_IS_DUT(1), .NAME("axil_b")) u_b_check (
+    .clk (cfg_clk_out), .armed (armed), .in_reset (!core_rst_n),
+    .valid (axil_bvalid), .ready (axil_bready), .payload (axil_bresp)
+  );
+
+  ecte_stream_check #(.WIDTH(12), .SOURCE_IS_DUT(0), .NAME("axil_ar")) u_ar_check (
+    .clk (cfg_clk_out), .armed (armed), .in_reset (!core_rst_n),
+    .valid (axil_arvalid), .ready (axil_arready), .payload (axil_araddr)
+  );
+
+  ecte_stream_check #(.WIDTH(34), .SOURCE_IS_DUT(1), .NAME("axil_r")) u_r_check (
+    .clk (cfg_clk_out), .armed (armed), .in_reset (!core_rst_n),
+    .valid (axil_rvalid), .ready (axil_rready), .payload ({axil_rdata, axil_rresp})
+  );
+
+  // no control output is unknown once the resets have acted
+  ecte_control_check u_control_check (
+    .core_clk      (core_clk),
+    .rail_rx_clk   (rail_rx_clk),
+    .rail_tx_clk   (rail_tx_clk),
+    .armed         (armed),
+    .rail_rx_ready (rail_rx_ready),
+    .rail_tx_valid (rail_tx_valid),
+    .rail_tx_start (rail_tx_start),
+    .rail_tx_end   (rail_tx_end),
+    .rail_tx_bytes (rail_tx_bytes),
+    .dma_in_ready  (dma_in_ready),
+    .dma_out_valid (dma_out_valid),
+    .dma_out_start (dma_out_start),
+    .dma_out_end   (dma_out_end),
+    .axil_awready  (axil_awready),
+    .axil_wready   (axil_wready),
+    .axil_bvalid   (axil_bvalid),
+    .axil_bresp    (axil_bresp),
+    .axil_arready  (axil_arready),
+    .axil_rvalid   (axil_rvalid),
+    .axil_rresp    (axil_rresp),
+    .cfg_clk_out   (cfg_clk_out)
+  );
+
+  // software state
+  int timeout_value = 32'h4000;
+  bit [7:0] tx_epoch_value = 8'h00;
+  bit active_bank = 0;
+  bit [7:0] tx_disable_value = '0;
+  int dma_errors_model = 0;
+  int desc_counter = 1;
+  int rx_seq = 0;
+  bit [7:0] rx_epoch = 8'h31;
+  bit [127:0] coefficients [PATTERNS];
+  string test_name;
+
+  // waits
+  task automatic wait_core(int cycles);
+    repeat (cycles)
+      @(posedge core_clk);
+  endtask
+
+  task automatic rx_edge(int rail);
+    case (rail)
+      0: @(posedge rail_rx_clk[0]);
+      1: @(posedge rail_rx_clk[1]);
+      2: @(posedge rail_rx_clk[2]);
+      3: @(posedge rail_rx_clk[3]);
+      4: @(posedge rail_rx_clk[4]);
+      5: @(posedge rail_rx_clk[5]);
+      6: @(posedge rail_rx_clk[6]);
+      default: @(posedge rail_rx_clk[7]);
+    endcase
+  endtask
+
+  task automatic tx_edge(int rail);
+    case (rail)
+      0: @(posedge rail_tx_clk[0]);
+      1: @(posedge rail_tx_clk[1]);
+      2: @(posedge rail_tx_clk[2]);
+      3: @(posedge rail_tx_clk[3]);
+      4: @(posedge rail_tx_clk[4]);
+      5: @(posedge rail_tx_clk[5]);
+      6: @(posedge rail_tx_clk[6]);
+      default: @(posedge rail_tx_clk[7]);
+    endcase
+  endtask
+
+  // a reset that changes at a clock edge races the flops, so resets move only between edges
+  // a product with $realtime loses its fraction in one simulator, so the time is copied first
+  function automatic bit clock_edge_now();
+    real now_ns;
+    longint now_ps;
+    now_ns = $realtime;
+    now_ps = $rtoi(now_ns * 1000.0 + 0.5);
+    if (now_ps >= 200 && (now_ps - 200) % core_half_ps == 0)
+      return 1;
+    for (int r = 0; r < RAILS; r++) begin
+      if (now_ps >= 250 + 137 * r && (now_ps - 250 - 137 * r) % 640 == 0)
+        return 1;
+      if (now_ps >= 310 + 151 * r && (now_ps - 310 - 151 * r) % 640 == 0)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic between_edges();
+    while (clock_edge_now())
+      #0.001;
+  endtask
+
+  // every reset length is counted in edges of each clock that it must clear
+  task automatic hold_reset(int core_cycles, int rail_cycles, bit [7:0] rx_rails, bit [7:0] tx_rails);
+    int core_start;
+    int rx_start [RAILS];
+    int tx_start [RAILS];
+    bit held;
+    core_start = core_edges;
+    for (int r = 0; r < RAILS; r++) begin
+      rx_start[r] = rx_edges[r];
+      tx_start[r] = tx_edges[r];
+    end
+    held = 0;
+    while (!held) begin
+      #0.05;
+      held = (core_edges - core_start >= core_cycles);
+      for (int r = 0; r < RAILS; r++) begin
+        if (rx_rails[r] && rx_edges[r] - rx_start[r] < rail_cycles)
+          held = 0;
+        if (tx_rails[r] && tx_edges[r] - tx_start[r] < rail_cycles)
+          held = 0;
+      end
+    end
+    #($urandom_range(300) / 1000.0);
+    between_edges();
+  endtask
+
+  // queued frames are dropped as a link reset would drop them, while frames on the wire go on
+  function automatic void model_core_reset(bit flush = 1);
+    scoreboard.core_reset();
+    tx_reference.core_reset();
+    if (flush)
+      for (int r = 0; r < RAILS; r++)
+        rx_queue[r].delete();
+    rx_enable_model = 0;
+    rx_disable_ns = $realtime;
+    dma_errors_model = 0;
+    u_axil.abort();
+  endfunction
+
+  // core_rst_n alone, or with every rail reset, at the minimum length
+  task automatic core_reset(bit with_rails = 0);
+    between_edges();
+    core_rst_n = 1'b0;
+    if (with_rails) begin
+      rail_rx_rst_n = '0;
+      rail_tx_rst_n = '0;
+    end
+    model_core_reset();
+    hold_reset(32, 16, '1, '1);
+    if (with_rails) begin
+      rail_rx_rst_n = '1;
+      rail_tx_rst_n = '1;
+    end
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic rx_reset(int rail, int cycles);
+    between_edges();
+    trace($sformatf("rail_rx_rst_n[%0d] asserted for %0d cycles", rail, cycles), $realtime);
+    rail_rx_rst_n[rail] = 1'b0;
+    hold_reset(0, cycles, 8'(1 << rail), '0);
+    rail_rx_rst_n[rail] = 1'b1;
+  endtask
+
+  task automatic tx_reset(int rail, int cycles);
+    between_edges();
+    rail_tx_rst_n[rail] = 1'b0;
+    tx_reference.affect_begin(rail, 0, $realtime);
+    hold_reset(0, cycles, '0, 8'(1 << rail));
+    rail_tx_rst_n[rail] = 1'b1;
+    tx_reference.affect_stop(rail, 0, $realtime);
+  endtask
+
+  // software
+  task automatic load_bank(int bank, bit garbage);
+    bit [127:0] entry;
+    for (int u1 = 0; u1 < RAILS; u1++)
+      for (int u2 = u1 + 1; u2 < RAILS; u2++) begin
+        entry = coefficients[ecte_code::pattern(u1, u2)];
+        if (garbage)
+          entry = {$urandom(), $urandom(), $urandom(), $urandom()} | {16{8'h01}};
+        for (int w = 0; w < 4; w++)
+          u_axil.write_posted(COEF + 12'(1024 * bank + 16 * ecte_code::pattern(u1, u2) + 4 * w), entry[32*w +: 32]);
+      end
+    u_axil.write_flush();
+  endtask
+
+  task automatic write_ctrl(bit rx_enable);
+    u_axil.write(CTRL, {16'h0, tx_epoch_value, 6'h0, active_bank, rx_enable});
+  endtask
+
+  task automatic configure();
+    if (timeout_value != 32'h4000)
+      u_axil.write(TIMEOUT, timeout_value);
+    if (tx_disable_value != 0)
+      u_axil.write(TX_DISABLE, {24'h0, tx_disable_value});
+    tx_reference.epoch = tx_epoch_value;
+    write_ctrl(1);
+  endtask
+
+  task automatic set_timeout(int cycles);
+    timeout_value = cycles;
+    scoreboard.timeout_enabled = (cycles != 0);
+    u_axil.write(TIMEOUT, cycles);
+  endtask
+
+  task automatic set_tx_disable(bit [7:0] value);
+    bit [7:0] previous;
+    previous = tx_disable_value;
+    for (int r = 0; r < RAILS; r++)
+      if (value[r] && !previous[r])
+        tx_reference.affect_begin(r, 1, $realtime);
+    tx_disable_value = value;
+    u_axil.write(TX_DISABLE, {24'h0, value});
+    for (int r = 0; r < RAILS; r++)
+      if (!value[r] && previous[r])
+        tx_reference.affect_stop(r, 1, $realtime);
+  endtask
+
+  task automatic expect_register(bit [11:0] address, bit [31:0] expected, string name);
+    bit [31:0] value;
+    u_axil.read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s reads %h, expected %h", name, value, expected), $realtime);
+  endtask
+
+  task automatic expect_range(bit [11:0] address, int low, int high, string name);
+    bit [31:0] value;
+    u_axil.read(address, value);
+    if (int'(value) < low || int'(value) > high)
+      fail($sformatf("%s reads %0d, expected %0d to %0d", name, value, low, high), $realtime);
+  endtask
+
+  task automatic check_counters();
+    for (int r = 0; r < RAILS; r++) begin
+      expect_range(RX_GOOD + 12'(4 * r), scoreboard.rx_good_min[r], scoreboard.rx_good_max[r], $sformatf("RX_GOOD[%0d]", r));
+      expect_range(RX_BAD + 12'(4 * r), scoreboard.rx_bad_min[r], scoreboard.rx_bad_max[r], $sformatf("RX_BAD[%0d]", r));
+    end
+    expect_register(MSG_REBUILT, scoreboard.rebuilt_count, "MSG_REBUILT");
+    expect_register(MSG_LOST, scoreboard.lost_count, "MSG_LOST");
+    expect_range(FRAG_DISCARD, scoreboard.discard_min, scoreboard.discard_max, "FRAG_DISCARD");
+    expect_register(MSG_SENT, tx_reference.messages_accepted, "MSG_SENT");
+    expect_register(DMA_ERRORS, dma_errors_model, "DMA_ERRORS");
+  endtask
+
+  task automatic clear_counters();
+    for (int r = 0; r < RAILS; r++) begin
+      u_axil.write_posted(RX_GOOD + 12'(4 * r), 0);
+      u_axil.write_posted(RX_BAD + 12'(4 * r), 0);
+    end
+    u_axil.write_posted(MSG_REBUILT, 0);
+    u_axil.write_posted(MSG_LOST, 0);
+    u_axil.write_posted(FRAG_DISCARD, 0);
+    u_axil.write_posted(MSG_SENT, 0);
+    u_axil.write_posted(DMA_ERRORS, 0);
+    u_axil.write_flush();
+    scoreboard.clear_counters();
+    tx_reference.messages_accepted = 0;
+    dma_errors_model = 0;
+  endtask
+
+  // bring-up with every reset from time zero at the minimum length
+  task automatic start_up(bit skip_reset = 0, bit load = 1, bit enable = 1);
+    if (!skip_reset) begin
+      #0.1;
+      core_rst_n = 1'b0;
+      rail_rx_rst_n = '0;
+      rail_tx_rst_n = '0;
+      model_core_reset(0);
+      hold_reset(32, 16, '1, '1);
+      rail_rx_rst_n = '1;
+      #($urandom_range(200) / 1000.0);
+      between_edges();
+      rail_tx_rst_n = '1;
+      #($urandom_range(200) / 1000.0);
+      between_edges();
+      core_rst_n = 1'b1;
+    end
+    armed = 1'b1;
+    measure_core_period();
+    if (load) begin
+      load_bank(0, 0);
+      load_bank(1, 0);
+    end
+    if (enable)
+      configure();
+  endtask
+
+  real core_period_actual = 0.7092;
+
+  task automatic measure_core_period();
+    real first;
+    @(posedge core_clk);
+    first = $realtime;
+    @(posedge core_clk);
+    core_period_actual = $realtime - first;
+  endtask
+
+  function automatic void phase(string text);
+    $display("%0.1f ns: %s", $realtime, text);
+  endfunction
+
+  task automatic after_core_edge();
+    @(posedge core_clk);
+    #0.001;
+  endtask
+
+  // traffic
+  function automatic ecte_message make_message(int seq, bit [7:0] epoch);
+    ecte_message message;
+    bit [63:0] desc;
+    desc = {$urandom(), 32'(desc_counter)};
+    desc_counter++;
+    message = new(desc, 16'(seq), epoch);
+    scoreboard.add(message);
+    return message;
+  endfunction
+
+  function automatic ecte_message next_rx_message();
+    ecte_message message;
+    message = make_message(rx_seq, rx_epoch);
+    rx_seq++;
+    return message;
+  endfunction
+
+  function automatic void send_frame(ecte_message message, int rail, int kind = FRAME_GOOD, int gap = 0);
+    ecte_frame frame;
+    frame = new(message, rail, kind, gap);
+    rx_queue[rail].push_back(frame);
+  endfunction
+
+  function automatic void send_rx(ecte_message message, bit [7:0] rails, int gap_max = 2);
+    for (int r = 0; r < RAILS; r++)
+      if (rails[r])
+        send_frame(message, r, FRAME_GOOD, (gap_max > 0) ? $urandom_range(gap_max) : 0);
+  endfunction
+
+  function automatic ecte_message send_dma(int start_error = -1, int end_error = -1);
+    ecte_message message;
+    message = make_message(0, 0);
+    dma_in_queue.push_back(message);
+    dma_in_start_error.push_back(start_error);
+    dma_in_end_error.push_back(end_error);
+    return message;
+  endfunction
+
+  function automatic bit [7:0] pair_mask(int u1, int u2);
+    return ~(8'(1 << u1) | 8'(1 << u2));
+  endfunction
+
+  function automatic bit rx_idle();
+    for (int r = 0; r < RAILS; r++)
+      if (rx_busy[r] || rx_queue[r].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_rx_idle(real limit_ns = 10000.0);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (!rx_idle()) begin
+      wait_core(1);
+      if ($realtime > deadline) begin
+        fail("receive sources did not drain", $realtime);
+        return;
+      end
+    end
+  endtask
+
+  // every source empty and every output that the model makes certain seen
+  task automatic wait_drain(real limit_ns = 10000.0);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (!rx_idle() || scoreboard.pending() > 0 || tx_reference.pending($realtime) > 0 || dma_in_queue.size() > 0) begin
+      wait_core(1);
+      if ($realtime > deadline) begin
+        fail($sformatf("drain timed out: %0d outputs (%s) and %0d frames pending, %0d messages queued for dma_in",
+                       scoreboard.pending(), scoreboard.describe_pending(), tx_reference.pending($realtime),
+                       dma_in_queue.size()), $realtime);
+        return;
+      end
+    end
+    wait_core(40);
+  endtask
+
+  task automatic wait_rebuilt(int count, real limit_ns = 10000.0);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (scoreboard.rebuilt_seen < count) begin
+      wait_core(1);
+      if ($realtime > deadline) begin
+        fail($sformatf("only %0d of %0d rebuilt messages seen", scoreboard.rebuilt_seen, count), $realtime);
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_lost(int count, real limit_ns = 10000.0);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (scoreboard.lost_seen < count) begin
+      wait_core(1);
+      if ($realtime > deadline) begin
+        fail($sformatf("only %0d of %0d lost beats seen", scoreboard.lost_seen, count), $realtime);
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_started(ecte_message message, real limit_ns = 10000.0);
+    real deadline;
+    ecte_record record;
+    deadline = $realtime + limit_ns;
+    record = scoreboard.find(message);
+    while (!record.output_started) begin
+      wait_core(1);
+      if ($realtime > deadline) begin
+        fail($sformatf("message seq %0d never returned", message.seq), $realtime);
+        return;
+      end
+    end
+  endtask
+
+  // the start beat of the frame of this message on this rail has been taken
+  task automatic wait_rx_frame_start(int rail, ecte_message message);
+    forever begin
+      rx_edge(rail);
+      #0.001;
+      if (rx_active[rail] != null && rx_active[rail].message == message && (rx_index[rail] > 0))
+        return;
+    end
+  endtask
+
+  task automatic finish_run();
+    scoreboard.final_check($realtime);
+    tx_reference.final_check($realtime);
+    $display("FIGURE cycles %0d", core_edges);
+    $display("%s: %0d dma_out beats, %0d rebuilt, %0d lost, %0d transmit frames checked", test_name,
+             scoreboard.beats_seen, scoreboard.rebuilt_seen, scoreboard.lost_seen, tx_reference.frames_checked);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  // model self-check before any stimulus
+  function automatic void check_model();
+    bit [7:0] a;
+    bit [7:0] b;
+    word_t row [RAILS];
+    word_t data [DATA_RAILS];
+    word_t lane_a;
+    word_t lane_b;
+    if (ecte_crc::over_string("123456789") != 32'hcbf43926)
+      fail("model CRC-32 check value wrong", $realtime);
+    for (int i = 0; i < 200; i++) begin
+      a = 8'($urandom());
+      b = 8'($urandom());
+      if (ecte_gf::mul(a, b) != ecte_gf::mul_slow(a, b))
+        fail($sformatf("model GF product %h x %h wrong", a, b), $realtime);
+    end
+    if (ecte_gf::mul(8'h80, 8'h02) != 8'h1d)
+      fail("model field polynomial wrong", $realtime);
+    for (int u1 = 0; u1 < RAILS; u1++)
+      for (int u2 = u1 + 1; u2 < RAILS; u2++) begin
+        coefficients[ecte_code::pattern(u1, u2)] = ecte_code::entry(u1, u2);
+        for (int i = 0; i < DATA_RAILS; i++) begin
+          for (int k = 0; k < 8; k++)
+            data[i][32*k +: 32] = $urandom();
+          row[i] = data[i];
+        end
+        ecte_code::parity(data, row[6], row[7]);
+        ecte_code::apply(coefficients[ecte_code::pattern(u1, u2)], row, u1, u2, lane_a, lane_b);
+        if (u1 < DATA_RAILS && lane_a != row[u1])
+          fail($sformatf("model coefficients of pattern %0d,%0d do not rebuild rail %0d", u1, u2, u1), $realtime);
+        if (u2 < DATA_RAILS && lane_b != row[u2])
+          fail($sformatf("model coefficients of pattern %0d,%0d do not rebuild rail %0d", u1, u2, u2), $realtime);
+      end
+  endfunction
+
+  // shared steps
+  task automatic measure_latency(output int cycles);
+    ecte_message message;
+    ecte_record record;
+    int frames_before [RAILS];
+    bit [7:0] rails;
+    bit all_in;
+    real sixth_ns;
+    real edge_ns;
+    real first_edge_ns;
+    rails = pair_mask(4, 5);
+    message = next_rx_message();
+    record = scoreboard.find(message);
+    for (int r = 0; r < RAILS; r++)
+      frames_before[r] = rx_frames[r];
+    send_rx(message, rails, 0);
+    all_in = 0;
+    while (!all_in) begin
+      after_core_edge();
+      all_in = 1;
+      for (int r = 0; r < RAILS; r++)
+        if (rails[r] && rx_frames[r] == frames_before[r])
+          all_in = 0;
+    end
+    edge_ns = $realtime - 0.001;
+    sixth_ns = 0.0;
+    for (int r = 0; r < RAILS; r++)
+      if (rails[r] && rx_trailer_ns[r] > sixth_ns)
+        sixth_ns = rx_trailer_ns[r];
+    first_edge_ns = (sixth_ns < edge_ns) ? edge_ns : edge_ns + core_period_actual;
+    wait_started(message);
+    while (scoreboard.current == record && scoreboard.beat_index < 2)
+      after_core_edge();
+    cycles = int'((scoreboard.second_beat_ns - first_edge_ns) / core_period_actual + 0.5) + 1;
+    wait_rebuilt(scoreboard.rebuilt_seen);
+  endtask
+
+  task automatic check_all_slots();
+    int frames_before [RAILS];
+    int starts_before [RAILS];
+    real deadline;
+    bit full;
+    ecte_message ninth;
+    dma_out_mode = READY_LOW;
+    for (int r = 0; r < RAILS; r++)
+      frames_before[r] = rx_frames[r];
+    for (int i = 0; i < BUF_SLOTS; i++)
+      send_rx(next_rx_message(), 8'hff, 0);
+    deadline = $realtime + 2000.0;
+    full = 0;
+    while (!full && $realtime < deadline) begin
+      wait_core(1);
+      full = 1;
+      for (int r = 0; r < RAILS; r++)
+        if (rx_frames[r] - frames_before[r] < BUF_SLOTS)
+          full = 0;
+    end
+    for (int r = 0; r < RAILS; r++)
+      if (rx_frames[r] - frames_before[r] < BUF_SLOTS)
+        fail($sformatf("rail %0d took only %0d of eight frames with the host stalled", r, rx_frames[r] - frames_before[r]),
+             $realtime);
+    ninth = next_rx_message();
+    send_rx(ninth, 8'hff, 0);
+    for (int r = 0; r < RAILS; r++)
+      starts_before[r] = rx_starts[r];
+    wait_core(300);
+    for (int r = 0; r < RAILS; r++)
+      if (rx_starts[r] != starts_before[r])
+        fail($sformatf("rail %0d took a ninth frame while its eight slots were held", r), $realtime);
+    dma_out_mode = READY_HIGH;
+    wait_drain();
+  endtask
+
+  // the reset asserts in the cycle after the edge that took `offset` more beats than the start,
+  // mid-cycle or 30 ps before the next edge
+  task automatic reset_in_frame(int rail, ecte_message message, int offset, bit before_edge, int cycles);
+    wait_rx_frame_start(rail, message);
+    repeat (offset)
+      rx_edge(rail);
+    if (offset > 0)
+      #0.001;
+    #((before_edge ? RAIL_PERIOD_NS - 0.03 : RAIL_PERIOD_NS / 2.0) - 0.001);
+    rx_reset(rail, cycles);
+  endtask
+
+  task automatic wait_tx_beat(int rail, int beat, real limit_ns = 3000.0);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    forever begin
+      tx_edge(rail);
+      #0.001;
+      if (beat == 0 && tx_beats[rail] == 0 && rail_tx_valid[rail] === 1'b1 && rail_tx_start[rail] === 1'b1)
+        return;
+      if (beat > 0 && tx_beats[rail] == beat)
+        return;
+      if ($realtime > deadline) begin
+        fail($sformatf("rail %0d never reached transmit beat %0d", rail, beat), $realtime);
+        return;
+      end
+    end
+  endtask
+
+  // transmit reset at a beat of one frame, released at a row of a later message on a rail that runs
+  task automatic tx_reset_span(int rail, int beat, bit long_hold, int release_row, int witness);
+    int seq;
+    real deadline;
+    wait_tx_beat(rail, beat);
+    #(RAIL_PERIOD_NS / 2.0);
+    seq = tx_open_seq[rail];
+    between_edges();
+    rail_tx_rst_n[rail] = 1'b0;
+    tx_reference.affect_begin(rail, 0, $realtime);
+    hold_reset(0, 4, '0, 8'(1 << rail));
+    if (long_hold) begin
+      deadline = $realtime + 3000.0;
+      while (!(tx_open_seq[witness] > seq + 2 && tx_beats[witness] == release_row + 1) && $realtime < deadline)
+        begin
+          tx_edge(witness);
+          #0.001;
+        end
+      if ($realtime >= deadline)
+        fail($sformatf("rail %0d never reached row %0d of a later message", witness, release_row), $realtime);
+      #0.2;
+      between_edges();
+    end
+    rail_tx_rst_n[rail] = 1'b1;
+    tx_reference.affect_stop(rail, 0, $realtime);
+  endtask
+
+  task automatic wait_until_sent(int count, real limit_ns = 5000.0);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (dma_in_sent < count) begin
+      wait_core(1);
+      if ($realtime > deadline) begin
+        fail($sformatf("dma_in took only %0d of %0d messages", dma_in_sent, count), $realtime);
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_status_bit(int index, bit value, real limit_ns = 2000.0);
+    bit [31:0] status;
+    real deadline;
+    deadline = $realtime + limit_ns;
+    do begin
+      u_axil.read(STATUS, status);
+      if ($realtime > deadline) begin
+        fail($sformatf("STATUS[%0d] never became %0d (reads %h)", index, value, status), $realtime);
+        return;
+      end
+    end while (status[index] != value);
+  endtask
+
+  // frames leave back to back once the stripe buffer is ahead of the rails
+  task automatic measure_transmit_rate(int frames);
+    int first_count;
+    real first_ns;
+    real interval_ns;
+    first_count = tx_frames[0];
+    while (tx_frames[0] < first_count + 2)
+      after_core_edge();
+    first_count = tx_frames[0];
+    first_ns = $realtime;
+    while (tx_frames[0] < first_count + frames)
+      after_core_edge();
+    interval_ns = ($realtime - first_ns) / frames;
+    $display("transmit: %0d frames on rail 0 at %0.2f ns each, %0.2f ns at the rail's rate", frames, interval_ns,
+             FRAME_BEATS * RAIL_PERIOD_NS);
+    if (interval_ns > 1.05 * FRAME_BEATS * RAIL_PERIOD_NS)
+      fail($sformatf("transmit frames %0.2f ns apart on a rail that is always ready", interval_ns), $realtime);
+  endtask
+
+  // runs
+  task automatic test_workload();
+    int latency;
+    int beats_before;
+    int rebuilt_before;
+    int cycles;
+    real first_ns;
+    real last_ns;
+    real rate;
+    bit [7:0] rails;
+    int u1;
+    int u2;
+    tx_epoch_value = 8'h11;
+    start_up();
+
+    phase("latency with d4 and d5 lost on an idle block");
+    measure_latency(latency);
+
+    phase("sustained traffic on every rail, both ways");
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    for (int i = 0; i < 24; i++)
+      void'(send_dma());
+    fork
+      measure_transmit_rate(20);
+    join_none
+    for (int i = 0; i < 24; i++) begin
+      u1 = $urandom_range(DATA_RAILS - 2);
+      u2 = $urandom_range(DATA_RAILS - 1, u1 + 1);
+      case (i % 4)
+        0: rails = 8'hff;
+        1: rails = ~8'(1 << $urandom_range(RAILS - 1));
+        default: rails = pair_mask(u1, u2);
+      endcase
+      send_rx(next_rx_message(), rails, 1);
+    end
+    wait_drain();
+
+    phase("eight two-loss messages held behind a stalled host, then the drain");
+    for (int i = 0; i < 12; i++)
+      void'(send_dma());
+    dma_out_mode = READY_LOW;
+    for (int i = 0; i < 8; i++)
+      send_rx(next_rx_message(), pair_mask(4, 5), 1);
+    wait_rx_idle();
+    wait_core(200);
+    beats_before = dma_out_beats;
+    rebuilt_before = scoreboard.rebuilt_seen;
+    dma_out_mode = READY_HIGH;
+    while (dma_out_beats == beats_before)
+      after_core_edge();
+    first_ns = dma_out_beat_ns;
+    while (scoreboard.rebuilt_seen < rebuilt_before + 8)
+      after_core_edge();
+    last_ns = dma_out_beat_ns;
+    cycles = int'((last_ns - first_ns) / core_period_actual + 0.5) + 1;
+    rate = 8.0 * 2048.0 / cycles;
+    wait_drain();
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    check_counters();
+
+    $display("drain of eight two-loss messages: %0d beats in %0d core cycles", dma_out_beats - beats_before, cycles);
+    $display("grant latency: core_clk edges after the rail edge that took the sixth trailer, up to the edge that moved beat 1");
+    $display("FIGURE rebuild_bytes_per_cycle %0.2f", rate);
+    $display("FIGURE decode_columns %0d", DECODE_COLUMNS);
+    $display("FIGURE grant_latency_cycles %0d", latency);
+  endtask
+
+  task automatic test_patterns();
+    bit [7:0] masks [$];
+    start_up();
+    rx_bubble_percent = 5;
+    masks.push_back(8'hff);
+    for (int r = 0; r < RAILS; r++)
+      masks.push_back(~8'(1 << r));
+    for (int u1 = 0; u1 < RAILS; u1++)
+      for (int u2 = u1 + 1; u2 < RAILS; u2++)
+        masks.push_back(pair_mask(u1, u2));
+    masks.shuffle();
+    foreach (masks[i])
+      send_rx(next_rx_message(), masks[i], 3);
+    for (int i = 0; i < 6; i++)
+      void'(send_dma());
+    wait_drain();
+    check_counters();
+  endtask
+
+  task automatic test_errors();
+    ecte_message message;
+    ecte_message single;
+    ecte_message first;
+    ecte_message second;
+    ecte_message held;
+    ecte_message waiting;
+    int lost_before;
+    start_up();
+    set_timeout(400);
+
+    phase("dropped frames: each message keeps exactly six good fragments");
+    message = next_rx_message();
+    send_rx(message, 8'h7b, 2);
+    send_frame(message, 2, FRAME_CRC, 1);
+    message = next_rx_message();
+    send_rx(message, 8'h5f, 2);
+    send_frame(message, 5, FRAME_SHORT, 1);
+    message = next_rx_message();
+    send_rx(message, 8'hbd, 2);
+    send_frame(message, 1, FRAME_BYTES, 1);
+    message = next_rx_message();
+    send_rx(message, 8'h77, 2);
+    send_frame(message, 3, FRAME_INDEX, 1);
+    message = next_rx_message();
+    send_rx(message, 8'h6f, 2);
+    send_frame(message, 4, FRAME_CUT, 1);
+    send_frame(message, 4, FRAME_GOOD, 0);
+    wait_drain();
+    check_counters();
+
+    phase("duplicate before the grant, late fragments after it");
+    message = next_rx_message();
+    send_frame(message, 0, FRAME_GOOD, 0);
+    send_frame(message, 0, FRAME_GOOD, 0);
+    send_rx(message, 8'h3e, 3);
+    wait_drain();
+    message = next_rx_message();
+    send_rx(message, 8'h3f, 1);
+    wait_started(message);
+    wait_core(20);
+    send_frame(message, 7);
+    send_frame(message, 6);
+    wait_drain();
+
+    phase("timeouts with five fragments and with one, then a fragment after the loss");
+    lost_before = scoreboard.lost_seen;
+    message = next_rx_message();
+    send_rx(message, 8'hc7, 1);
+    single = next_rx_message();
+    send_frame(single, 3);
+    wait_lost(lost_before + 2);
+    send_frame(message, 3);
+    send_frame(message, 4);
+    wait_drain();
+
+    phase("order reversed on one rail");
+    first = next_rx_message();
+    second = next_rx_message();
+    send_frame(second, 0, FRAME_GOOD, 0);
+    send_frame(first, 0, FRAME_GOOD, 0);
+    send_rx(first, 8'h3e, 1);
+    send_rx(second, 8'h3e, 1);
+    wait_drain();
+
+    phase("an arrival waits while its tracker slot holds another message of the same epoch");
+    held = next_rx_message();
+    send_rx(held, 8'h1f, 0);
+    waiting = make_message(held.seq + 16, rx_epoch);
+    send_rx(waiting, 8'h3f, 1);
+    rx_seq = held.seq + 17;
+    wait_drain();
+    if (scoreboard.find(held).lost_outputs != 1)
+      fail("message with five fragments not reported lost", $realtime);
+    if (scoreboard.find(waiting).order < scoreboard.find(held).order)
+      fail("message returned before the message that held its tracker slot", $realtime);
+
+    check_counters();
+    clear_counters();
+    check_counters();
+
+    // last, because a message taken as new again is reported a second time
+    phase("a fragment that comes after its message was returned and the tracker sat idle is still late");
+    message = next_rx_message();
+    send_rx(message, 8'h3f, 1);
+    wait_drain();
+    wait_core(1000);
+    send_frame(message, 6);
+    wait_rx_idle();
+    wait_core(1000);
+    wait_drain();
+    check_counters();
+  endtask
+
+  task automatic test_backpressure();
+    int pair [$];
+    ecte_message message;
+    start_up();
+    for (int u1 = 0; u1 < DATA_RAILS; u1++)
+      for (int u2 = u1 + 1; u2 < DATA_RAILS; u2++)
+        pair.push_back(8 * u1 + u2);
+
+    phase("one beat, then ten cycles low");
+    dma_out_mode = READY_R1;
+    for (int i = 0; i < 6; i++)
+      send_rx(next_rx_message(), pair_mask(pair[i % 15] / 8, pair[i % 15] % 8), 1);
+    wait_drain();
+
+    dma_out_mode = READY_HALF;
+    for (int i = 6; i < 16; i++)
+      send_rx(next_rx_message(), pair_mask(pair[i % 15] / 8, pair[i % 15] % 8), 1);
+    wait_drain();
+
+    dma_out_mode = READY_BURSTS;
+    for (int i = 16; i < 28; i++)
+      send_rx(next_rx_message(), pair_mask(pair[i % 15] / 8, pair[i % 15] % 8), 1);
+    wait_drain(15000.0);
+    dma_out_mode = READY_HIGH;
+    check_counters();
+  endtask
+
+  int resets_running = 0;
+
+  // the count rises before the fork, so a wait that follows at once still sees the reset
+  task automatic background_reset(int rail, ecte_message message, int offset, bit before_edge, int cycles);
+    resets_running++;
+    fork
+      begin
+        reset_in_frame(rail, message, offset, before_edge, cycles);
+        resets_running--;
+      end
+    join_none
+  endtask
+
+  task automatic wait_resets();
+    while (resets_running > 0)
+      wait_core(1);
+  endtask
+
+  task automatic test_rx_reset();
+    ecte_message message;
+    ecte_message held;
+    ecte_message queued [4];
+    ecte_message hit;
+    ecte_message follow;
+    bit late_gap [RAILS];
+    int a;
+    int b;
+    int offset_a;
+    int offset_b;
+    int rail;
+    bit [7:0] rails;
+    start_up();
+    for (int r = 0; r < RAILS; r++)
+      late_gap[r] = 0;
+
+    phase("a hundred receive resets, two rails a message, at every cycle of the frame and of the arrival push");
+    for (int i = 0; i < 50; i++) begin
+      message = next_rx_message();
+      a = i % RAILS;
+      b = (i + 3) % RAILS;
+      offset_a = (2 * i) % 40;
+      offset_b = (2 * i + 1) % 40;
+      for (int r = 0; r < RAILS; r++) begin
+        send_frame(message, r, FRAME_GOOD, late_gap[r] ? 12 : $urandom_range(2));
+        late_gap[r] = 0;
+      end
+      // a reset after the trailer must end before the next frame of its rail starts
+      late_gap[a] = (offset_a >= 30);
+      late_gap[b] = (offset_b >= 30);
+      background_reset(a, message, offset_a, i % 2, (i % 5 == 0) ? 9 : 4);
+      background_reset(b, message, offset_b, (i + 1) % 2, 4);
+    end
+    wait_resets();
+    wait_drain();
+    check_counters();
+
+    phase("resets while arrival records wait in the crossing");
+    set_timeout(1000);
+    held = next_rx_message();
+    send_rx(held, 8'h1f, 0);
+    for (int k = 0; k < 4; k++) begin
+      queued[k] = make_message(held.seq + 16 + k, rx_epoch);
+      send_rx(queued[k], 8'h1f, 1);
+    end
+    rx_seq = held.seq + 20;
+    background_reset(2, queued[1], 12, 0, 4);
+    background_reset(1, queued[3], 32, 1, 4);
+    // the other rails follow once the slot is free, so no timer runs on a head-of-line wait
+    wait_lost(scoreboard.lost_seen + 1, 3000.0);
+    for (int k = 0; k < 4; k++)
+      send_rx(queued[k], 8'he0, 1);
+    background_reset(6, queued[2], 35, 1, 4);
+    wait_resets();
+    wait_drain(4000.0);
+
+    phase("reset 30 ps before the edge that takes a trailer, the next frame right behind it");
+    set_timeout(400);
+    for (int batch = 0; batch < 2; batch++) begin
+      dma_out_mode = READY_LOW;
+      for (int k = 0; k < 4; k++) begin
+        rail = 4 * batch + k;
+        rails = '0;
+        for (int j = 0; j < DATA_RAILS; j++)
+          rails[(rail + j) % RAILS] = 1'b1;
+        hit = next_rx_message();
+        send_rx(hit, rails, 0);
+        follow = next_rx_message();
+        send_rx(follow, 8'hff, 0);
+        reset_in_frame(rail, hit, 32, 1, 4);
+      end
+      wait_rx_idle();
+      wait_core(200);
+      dma_out_mode = READY_HIGH;
+      wait_drain();
+    end
+
+    check_all_slots();
+    check_counters();
+  endtask
+
+  bit streams_done = 0;
+
+  task automatic test_tx_reset();
+    tx_epoch_value = 8'h42;
+    start_up();
+    loopback = 1;
+    set_timeout(800);
+    for (int i = 0; i < 8; i++)
+      void'(send_dma());
+
+    phase("rail 2 stalls after nine rows, rail 5 pulses its transmit reset meanwhile");
+    tx_stall_after[2] = 10;
+    while (!tx_stall[2])
+      wait_core(1);
+    wait_core(40);
+    tx_reset(5, 4);
+    wait_core(200);
+    tx_stall[2] = 0;
+
+    phase("at every beat, released at every row of a message three later");
+    streams_done = 0;
+    fork
+      while (!streams_done) begin
+        if (dma_in_queue.size() < 4)
+          void'(send_dma());
+        wait_core(1);
+      end
+    join_none
+    fork
+      begin
+        for (int i = 0; i < FRAME_BEATS; i++) begin
+          tx_reset_span(i % 4, i, (i % 2) == 0, i % ROWS, (i + 2) % 4);
+          repeat (20)
+            tx_edge(i % 4);
+        end
+      end
+      begin
+        for (int i = 0; i < FRAME_BEATS; i++) begin
+          tx_reset_span(4 + i % 4, FRAME_BEATS - 1 - i, (i % 2) == 1, (7 * i) % ROWS, 4 + (i + 2) % 4);
+          repeat (20)
+            tx_edge(4 + i % 4);
+        end
+      end
+    join
+    streams_done = 1;
+    for (int i = 0; i < 6; i++)
+      void'(send_dma());
+    wait_drain(6000.0);
+    check_counters();
+  endtask
+
+  task automatic test_core_reset();
+    ecte_message message;
+    ecte_record record;
+    ecte_message messages [RAILS];
+    int id;
+    int count_before;
+    int rail;
+    bit [31:0] value;
+
+    phase("every reset together at the minimum length from the start state");
+    timeout_value = 600;
+    start_up();
+
+    phase("core reset alone in mid-traffic, a read and a message offered in its first cycle after");
+    for (int i = 0; i < 12; i++)
+      send_rx(next_rx_message(), 8'hff, 2);
+    for (int i = 0; i < 12; i++)
+      void'(send_dma());
+    wait_core(250);
+    #0.2;
+    between_edges();
+    core_rst_n = 1'b0;
+    model_core_reset();
+    id = u_axil.post(0, CTRL, 0);
+    hold_reset(32, 16, '1, '1);
+    core_rst_n = 1'b1;
+    u_axil.wait_done(id);
+    if (u_axil.read_data[id] !== 32'h0)
+      fail($sformatf("CTRL reads %h after a core reset", u_axil.read_data[id]), $realtime);
+    configure();
+    rx_epoch++;
+    for (int i = 0; i < 6; i++)
+      send_rx(next_rx_message(), 8'hff, 2);
+    wait_drain();
+
+    phase("at each cycle of an arrival push");
+    for (int d = 0; d < 8; d++) begin
+      message = next_rx_message();
+      send_rx(message, 8'hff, 0);
+      rail = d % RAILS;
+      count_before = rx_frames[rail];
+      while (rx_frames[rail] == count_before)
+        after_core_edge();
+      wait_core(d);
+      core_reset(0);
+      configure();
+      rx_epoch++;
+    end
+
+    phase("at each cycle of a slot handover, from beat 30 to four cycles after the end");
+    for (int k = 0; k < 22; k++) begin
+      message = next_rx_message();
+      send_rx(message, 8'hff, 0);
+      wait_started(message);
+      record = scoreboard.find(message);
+      while (scoreboard.current == record && scoreboard.beat_index < 30 + k)
+        after_core_edge();
+      if (k >= 18)
+        wait_core(k - 18);
+      core_reset(0);
+      configure();
+      rx_epoch++;
+    end
+
+    phase("at every third cycle of a transmit fragment, from the last dma_in beat to the frame");
+    for (int d = 0; d < 16; d++) begin
+      count_before = dma_in_sent;
+      void'(send_dma());
+      while (dma_in_sent == count_before)
+        after_core_edge();
+      wait_core(3 * d);
+      core_reset(0);
+      configure();
+    end
+    for (int i = 0; i < 4; i++)
+      void'(send_dma());
+    send_rx(next_rx_message(), 8'hff, 1);
+    wait_drain();
+
+    phase("each rail reset alone in mid-traffic");
+    for (int r = 0; r < RAILS; r++) begin
+      messages[r] = next_rx_message();
+      send_rx(messages[r], 8'hff, 1);
+    end
+    for (int i = 0; i < 24; i++)
+      void'(send_dma());
+    for (int r = 0; r < RAILS; r++) begin
+      wait_rx_frame_start(r, messages[r]);
+      repeat (10)
+        rx_edge(r);
+      #0.4;
+      rx_reset(r, 4);
+    end
+    for (int r = 0; r < RAILS; r++) begin
+      wait_tx_beat(r, 10);
+      #0.4;
+      tx_reset(r, 4);
+    end
+    wait_drain();
+
+    phase("every reset together");
+    for (int i = 0; i < 6; i++) begin
+      send_rx(next_rx_message(), 8'hff, 1);
+      void'(send_dma());
+    end
+    wait_core(150);
+    core_reset(1);
+    configure();
+    for (int i = 0; i < 6; i++) begin
+      send_rx(next_rx_message(), 8'hff, 1);
+      void'(send_dma());
+    end
+    wait_drain();
+
+    check_all_slots();
+    check_counters();
+  endtask
+
+  task automatic test_control();
+    ecte_message message;
+    int pairs [$];
+    bit banks_done;
+    int lost_before;
+    tx_epoch_value = 8'h5a;
+
+    phase("frames offered from time zero are not taken before the receive enable");
+    for (int k = 0; k < 2; k++)
+      send_rx(next_rx_message(), 8'hff, 0);
+    start_up(0, 0, 0);
+    u_axil.skew = 1;
+    expect_register(CTRL, 32'h0, "CTRL");
+    expect_register(TX_DISABLE, 32'h0, "TX_DISABLE");
+    expect_register(TIMEOUT, 32'h4000, "TIMEOUT");
+    expect_register(STATUS, 32'h0, "STATUS");
+    expect_register(COEF, 32'h0, "COEF word 0 of bank 0");
+    expect_register(COEF + 12'h410, 32'h0, "COEF word 0 of bank 1 pattern 1");
+    check_counters();
+    load_bank(0, 0);
+    load_bank(1, 0);
+    wait_core(100);
+    for (int r = 0; r < RAILS; r++)
+      if (rx_starts[r] != 0)
+        fail($sformatf("rail %0d took a frame before the receive enable", r), $realtime);
+    configure();
+    expect_register(CTRL, {16'h0, tx_epoch_value, 8'h01}, "CTRL");
+    wait_drain();
+
+    phase("the inactive bank rewritten under traffic, with a switch in between");
+    for (int u1 = 0; u1 < RAILS; u1++)
+      for (int u2 = u1 + 1; u2 < RAILS; u2++)
+        pairs.push_back(8 * u1 + u2);
+    banks_done = 0;
+    fork
+      begin
+        load_bank(1, 1);
+        load_bank(1, 0);
+        active_bank = 1;
+        write_ctrl(1);
+        wait_core(20);
+        load_bank(0, 1);
+        load_bank(0, 0);
+        active_bank = 0;
+        write_ctrl(1);
+        wait_core(20);
+        banks_done = 1;
+      end
+      begin
+        for (int k = 0; !banks_done; k++) begin
+          send_rx(next_rx_message(), pair_mask(pairs[k % 28] / 8, pairs[k % 28] % 8), 1);
+          while (rx_queue[0].size() + rx_queue[6].size() > 2 && !banks_done)
+            wait_core(1);
+        end
+      end
+    join
+    wait_drain();
+
+    phase("transmit disable under traffic, checked through the loopback");
+    loopback = 1;
+    for (int i = 0; i < 16; i++)
+      void'(send_dma());
+    wait_until_sent(4);
+    set_tx_disable(8'h24);
+    expect_register(TX_DISABLE, 32'h24, "TX_DISABLE");
+    wait_until_sent(10);
+    set_tx_disable(8'h00);
+    wait_drain();
+
+    phase("misplaced start and end flags are counted and otherwise ignored");
+    void'(send_dma(5, 20));
+    dma_errors_model += 2;
+    void'(send_dma(-1, 30));
+    dma_errors_model += 1;
+    void'(send_dma());
+    wait_drain();
+    loopback = 0;
+    rx_epoch = tx_epoch_value + 8'h10;
+
+    phase("status: a rail out of credit, and the egress held by the host");
+    tx_stall[4] = 1;
+    for (int i = 0; i < 4; i++)
+      void'(send_dma());
+    wait_status_bit(4, 1);
+    wait_core(300);
+    expect_register(STATUS, 32'h10, "STATUS with rail 4 stalled");
+    tx_stall[4] = 0;
+    wait_drain();
+    expect_register(STATUS, 32'h0, "STATUS");
+    dma_out_mode = READY_LOW;
+    send_rx(next_rx_message(), 8'hff, 0);
+    wait_status_bit(8, 1);
+    dma_out_mode = READY_HIGH;
+    wait_drain();
+    expect_register(STATUS, 32'h0, "STATUS");
+
+    check_counters();
+    clear_counters();
+    check_counters();
+
+    // last, because a message that is never reported lost holds its slots for the rest of the run
+    phase("timeout zero never expires, and a new TIMEOUT applies to the running timer");
+    set_timeout(0);
+    lost_before = scoreboard.lost_seen;
+    message = next_rx_message();
+    send_rx(message, 8'h1f, 0);
+    wait_core(1500);
+    if (scoreboard.lost_seen != lost_before)
+      fail("message reported lost with TIMEOUT at zero", $realtime);
+    set_timeout(300);
+    wait_lost(lost_before + 1, 2000.0);
+    wait_drain(2000.0);
+  endtask
+
+  task automatic test_transmit();
+    int sent_before;
+    tx_epoch_value = 8'h77;
+    start_up();
+    loopback = 1;
+    phase("eight messages out on every rail, with gaps on dma_in and each MAC taking beats at random");
+    dma_in_gap_max = 4;
+    dma_in_bubble_percent = 10;
+    for (int r = 0; r < RAILS; r++)
+      tx_ready_mode[r] = 1;
+    for (int i = 0; i < 8; i++)
+      void'(send_dma());
+    wait_drain();
+    for (int r = 0; r < RAILS; r++)
+      tx_ready_mode[r] = 0;
+    dma_in_gap_max = 0;
+    dma_in_bubble_percent = 0;
+
+    phase("rail 6's MAC holds ready low, then its transmit is disabled: the others go on");
+    tx_stall[6] = 1;
+    for (int i = 0; i < 24; i++)
+      void'(send_dma());
+    wait_status_bit(6, 1);
+    sent_before = dma_in_sent;
+    set_tx_disable(8'h40);
+    wait_until_sent(sent_before + 12);
+    wait_drain();
+    tx_stall[6] = 0;
+    set_tx_disable(8'h00);
+    wait_drain();
+
+    phase("rail 3 stalls with part of a message in its buffer, then its disable is set");
+    tx_stall_after[3] = 14;
+    for (int i = 0; i < 24; i++)
+      void'(send_dma());
+    while (!tx_stall[3])
+      wait_core(1);
+    wait_core(300);
+    sent_before = dma_in_sent;
+    set_tx_disable(8'h08);
+    wait_until_sent(sent_before + 12);
+    wait_drain();
+    tx_stall[3] = 0;
+    wait_core(200);
+    set_tx_disable(8'h00);
+    for (int i = 0; i < 6; i++)
+      void'(send_dma());
+    wait_drain();
+    check_counters();
+  endtask
+
+  task automatic test_review();
+    ecte_message message;
+    ecte_message stale;
+    ecte_message hit;
+    ecte_message follow;
+    ecte_message blocked;
+    ecte_record record;
+    int lost_before;
+    real rx_done_ns;
+    bit [7:0] rails;
+    start_up();
+
+    phase("sender reset mid-message: old fragments never join the new epoch's message of the same seq");
+    for (int s = 0; s < 5; s++)
+      send_rx(make_message(s, 8'h01), 8'hff, 1);
+    stale = make_message(5, 8'h01);
+    send_rx(stale, 8'h07, 0);
+    wait_rx_idle();
+    wait_core(100);
+    for (int s = 0; s < 8; s++)
+      send_rx(make_message(s, 8'h02), 8'hff, 1);
+    wait_drain();
+    if (scoreboard.find(stale).lost_outputs != 1)
+      fail("stale message of the old epoch not reported lost", $realtime);
+    rx_seq = 32;
+
+    phase("a fragment after the grant is discarded and no loss is reported");
+    set_timeout(300);
+    message = next_rx_message();
+    send_rx(message, 8'h3f, 1);
+    wait_started(message);
+    send_frame(message, 6);
+    send_frame(message, 7);
+    lost_before = scoreboard.lost_seen;
+    wait_core(800);
+    if (scoreboard.lost_seen != lost_before)
+      fail("late fragments led to a lost message", $realtime);
+    wait_drain();
+    check_counters();
+
+    phase("one rail dead: the rate follows the rails");
+    for (int i = 0; i < 16; i++)
+      send_rx(next_rx_message(), 8'hef, 0);
+    wait_rx_idle();
+    rx_done_ns = $realtime;
+    wait_drain();
+    if (scoreboard.last_beat_ns - rx_done_ns > 120.0)
+      fail($sformatf("with rail 4 dead the last message left %0.1f ns after its frames", scoreboard.last_beat_ns - rx_done_ns),
+           $realtime);
+
+    phase("timers stop while the block holds messages back: rails 0-5 full, host stalled past TIMEOUT");
+    dma_out_mode = READY_LOW;
+    for (int i = 0; i < BUF_SLOTS; i++)
+      send_rx(next_rx_message(), 8'h3f, 0);
+    wait_rx_idle();
+    wait_core(100);
+    blocked = next_rx_message();
+    send_rx(blocked, 8'hff, 0);
+    wait_core(1200);
+    dma_out_mode = READY_HIGH;
+    wait_drain();
+    record = scoreboard.find(blocked);
+    if (record.lost_outputs != 0 || record.outputs != 1)
+      fail("message held back by the block was not returned whole", $realtime);
+
+    phase("transmit reset while another rail is back-pressured");
+    for (int i = 0; i < 8; i++)
+      void'(send_dma());
+    tx_stall_after[2] = 10;
+    while (!tx_stall[2])
+      wait_core(1);
+    wait_core(30);
+    tx_reset(5, 4);
+    wait_core(200);
+    tx_stall[2] = 0;
+    wait_drain();
+
+    phase("receive reset just before a trailer edge, and a core reset in front of running MACs");
+    for (int k = 0; k < 2; k++) begin
+      rails = '0;
+      for (int j = 0; j < DATA_RAILS; j++)
+        rails[(5 * k + 1 + j) % RAILS] = 1'b1;
+      hit = next_rx_message();
+      send_rx(hit, rails, 0);
+      follow = next_rx_message();
+      send_rx(follow, 8'hff, 0);
+      reset_in_frame(5 * k + 1, hit, 32, 1, 4);
+    end
+    wait_drain();
+    for (int i = 0; i < 6; i++)
+      send_rx(next_rx_message(), 8'hff, 0);
+    wait_core(100);
+    core_reset(0);
+    configure();
+    for (int i = 0; i < 6; i++)
+      send_rx(next_rx_message(), 8'hff, 1);
+    wait_drain();
+    check_counters();
+
+    // last, because a message that is never returned holds its slots for the rest of the run
+    phase("a message of an earlier epoch whose (epoch, seq) is not its slot's last finished is taken as new");
+    for (int s = 0; s < 4; s++)
+      send_rx(make_message(s, 8'h02), 8'hff, 1);
+    wait_drain();
+    send_rx(make_message(2, 8'h01), 8'hff, 1);
+    wait_drain(2000.0);
+  endtask
+
+  task automatic test_fourstate();
+    bit [31:0] value;
+    start_up(0, 0, 0);
+    u_axil.read(CTRL, value);
+    u_axil.read(STATUS, value);
+    wait_core(400);
+  endtask
+
+  // watchdog
+  initial begin
+    string text;
+    real limit_ns;
+    limit_ns = 30000.0;
+    if ($value$plusargs("watchdog_ns=%s", text))
+      limit_ns = text.atoreal();
+    #(limit_ns);
+    fail("watchdog expired", $realtime);
+    finish_run();
+  end
+
+  always @(posedge core_clk)
+    if (errors > error_limit) begin
+      $display("too many errors, stopping");
+      finish_run();
+    end
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    start_values();
+    verbose = $test$plusargs("verbose");
+    ecte_gf::build();
+    ecte_crc::build();
+    check_model();
+    case (test_name)
+      "workload": test_workload();
+      "patterns": test_patterns();
+      "errors": test_errors();
+      "backpressure": test_backpressure();
+      "rx_reset": test_rx_reset();
+      "tx_reset": test_tx_reset();
+      "core_reset": test_core_reset();
+      "control": test_control();
+      "transmit": test_transmit();
+      "review": test_review();
+      "fourstate": test_fourstate();
+      default: fail($sformatf("unknown test %s", test_name), $realtime);
+    endcase
+    finish_run();
+  end
+
+endmodule
