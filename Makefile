@@ -1,0 +1,58 @@
+BUILD ?= build
+LEVELS = ecte_rail ecte_top
+
+COMMON_RTL = rtl/common/ecte_pkg.sv $(filter-out rtl/common/ecte_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RAIL_RTL ?= $(sort $(wildcard rtl/rail/*.sv))
+TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
+
+# partition
+ecte_rail_RTL = $(COMMON_RTL) $(RAIL_RTL)
+ecte_rail_SDC ?= constraints/ecte_rail.func.sdc
+ecte_rail_SRAMS = fakeregfile_128x64 fakeregfile_64x64
+ecte_rail_SYNTH_VT = LVT
+ecte_rail_PNR_VT = LVT
+ecte_rail_FLOORPLAN_SCRIPTS = flow/scripts/ecte_rail_floorplan.tcl flow/scripts/ecte_rail_pins.tcl \
+  flow/scripts/ecte_rail_macros.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_cells.tcl flow/scripts/pin_rows.tcl
+ecte_rail_PDN_SCRIPTS = flow/scripts/ecte_rail_pdn.tcl flow/scripts/ecte_rail_spine_band.tcl
+ecte_rail_PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl
+ecte_rail_PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
+
+# top, with the partitions as placed blocks
+ecte_top_RTL = $(COMMON_RTL) $(RAIL_RTL) $(TOP_RTL)
+ecte_top_SDC ?= constraints/ecte_top.func.sdc
+ecte_top_SRAMS = fakeregfile_128x64 fakeram7_256x32
+ecte_top_BLACKBOXES = ecte_rail
+ecte_top_BLOCKS = ecte_rail
+ecte_top_SYNTH_VT = LVT
+ecte_top_PNR_VT = LVT SLVT
+ecte_top_FLOORPLAN_SCRIPTS = flow/scripts/ecte_top_floorplan.tcl flow/scripts/ecte_top_pins.tcl \
+  flow/scripts/ecte_top_macros.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_cells.tcl flow/scripts/pin_rows.tcl \
+  flow/scripts/ecte_top_rc.tcl
+ecte_top_PDN_SCRIPTS = flow/scripts/ecte_top_pdn.tcl
+ecte_top_PLACE_SCRIPTS = flow/scripts/pipeline_spread.tcl flow/scripts/ecte_top_global_place.tcl \
+  flow/scripts/scan_stitch.tcl
+ecte_top_PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef \
+  $(ASAP7_DIR)/lef/fakeram7_256x32.lef
+
+BLOCKS = ecte_rail
+
+include tools/flow.mk
+-include tb/bench.mk
+-include ci.mk
+
+.PHONY: synth-ecte_rail place-ecte_rail synth-ecte_top place-ecte_top ci-flow model
+
+synth-ecte_rail: $(BUILD)/ecte_rail/synth.v
+place-ecte_rail: $(BUILD)/ecte_rail/placed.def $(BUILD)/ecte_rail/placed.png $(BUILD)/ecte_rail/placed_timing.txt
+
+synth-ecte_top: $(BUILD)/ecte_top/synth.v
+place-ecte_top: $(BUILD)/ecte_top/placed.def $(BUILD)/ecte_top/placed.png $(BUILD)/ecte_top/placed_timing.txt
+
+# every level through placement, then the floorplan and scan targets of the placed levels
+ci-flow: place-ecte_rail place-ecte_top
+	$(MAKE) floorplan-check
+
+model:
+	$(MAKE) -C model/murphi
