@@ -64,10 +64,16 @@ set row_area [expr {($cell_area + $scan_growth) / $target_utilization}]
 set rows [expr {ceil($row_area / $core_width / $site_height)}]
 set tap_area_total [expr {$rows * (2 + ceil($core_width / 25.0)) * $tap_area}]
 set placed_area [expr {$cell_area + $scan_growth + $tap_area_total}]
-set row_height [expr {$placed_area / $target_utilization / $core_width}]
-set core_height [expr {$row_height + $band_height}]
-set die_height [expr {ceil(($core_height + 2 * $die_margin) / $die_step_y - 1e-6) * $die_step_y}]
+
+# core height: the cells after placement are 62% of the core less the SRAMs
+# Placement repair added 9% to the cell area of the first full-size run, so the outline is sized for that
+# area and the target holds from placement on. Rounding goes down so the die never dilutes it.
+set placement_growth 1.09
+set core_area [expr {$placed_area * $placement_growth / $target_utilization + $sram_area}]
+set core_height [expr {$core_area / $core_width}]
+set die_height [expr {floor(($core_height + 2 * $die_margin) / $die_step_y + 1e-6) * $die_step_y}]
 set core_height [expr {$die_height - 2 * $die_margin}]
+set row_height [expr {$core_height - $band_height}]
 
 # rail-domain and core-domain shares, from the fan-in cones of each clock's registers
 set domain_area [dict create]
@@ -130,8 +136,8 @@ puts [format "  cells %d (%d sequential, %d to scan twins), cell area %.1f um2, 
 puts [format "  SRAMs %d, area %.1f um2, each at most %.2f x %.2f um" [llength $srams] $sram_area $sram_width $sram_height]
 puts [format "  band: 12 x %.2f + 6 channels x %.2f + 5 gaps x %.2f = %.2f um wide, %.2f um tall with halos" \
   $sram_width $pin_channel $back_gap $band_width $band_height]
-puts [format "  rows: (%.1f + %.1f + %.1f) / %.2f / %.2f um = %.2f um tall" \
-  $cell_area $scan_growth $tap_area_total $target_utilization $core_width $row_height]
+puts [format "  core: (%.1f + %.1f + %.1f) x %.2f / %.2f + %.1f um2 of SRAMs = %.1f um2, rows %.2f um tall" \
+  $cell_area $scan_growth $tap_area_total $placement_growth $target_utilization $sram_area $core_area $row_height]
 puts [format "  core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 puts [format "  utilization %.1f%% of the core less the band, %.1f%% of the core less the SRAMs" \
   [expr {100 * $placed_area / ($core_width * ($core_height - $band_height))}] \
