@@ -39,6 +39,7 @@ ecte_top_PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/l
 BLOCKS = ecte_rail
 
 include tools/flow.mk
+include checks/checks.mk
 -include tb/bench.mk
 -include ci.mk
 
