@@ -131,3 +131,67 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach block,$(BLOCKS),$(eval $(call abstract_rules,$(block))))
+
+# Stages after placement: clock tree, repair, routing, fill, GDS and the partition's views. From the
+# tree on, hold repair may also take the kit's hold buffers (HB*), which the platform bars together
+# with the other small *xp* cells.
+XP_CELLS := $(shell sed -n 's/^MACRO \(.*xp.*\)_ASAP7_75t_L$$/\1_ASAP7*/p' $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef)
+ROUTE_DONT_USE = $(filter-out *xp*_ASAP7*,$(PNR_DONT_USE)) $(filter-out HB%,$(XP_CELLS))
+DRIVER_TYP_LIB = $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+
+define route_rules
+$(1)_ROUTE_FLOW = $$($(1)_FLOW) DONT_USE_CELLS='$(ROUTE_DONT_USE)'
+
+# each change drops the results from the first stage that reads it; a new placement drops them by date
+.PHONY: route-inputs-$(1)
+route-inputs-$(1): $$($(1)_RESULTS)/3_place.odb
+	@$$(call restamp,$$($(1)_RESULTS)/cts.stamp,$(ROUTE_DONT_USE),$$($(1)_CTS_SCRIPTS),$$($(1)_RESULTS)/4_1_cts.odb)
+	@$$(call restamp,$$($(1)_RESULTS)/grt.stamp,,$$($(1)_GRT_SCRIPTS),$$($(1)_RESULTS)/5_1_grt.odb)
+	@$$(call restamp,$$($(1)_RESULTS)/final.stamp,,$$($(1)_FINAL_SCRIPTS),$$($(1)_RESULTS)/6_1_fill.odb)
+
+# clock tree, repair, global and detailed routing, each stage's database kept
+$$($(1)_RESULTS)/5_2_route.odb: route-inputs-$(1)
+	+$$($(1)_ROUTE_FLOW) $$@
+	@$(PYTHON) flow/scripts/stage_times.py $$($(1)_LOGS) > $(BUILD)/$(1)/stage_times.txt
+	@{ grep -h "SRAM clock trunk\|delay buffers at\|worst slack\|hold buffers" \
+	    $$($(1)_LOGS)/4_1_cts.log $$($(1)_LOGS)/5_1_grt.log; \
+	  grep -h "GRT-9010\|GRT-9011" $$($(1)_LOGS)/5_1_grt.log; \
+	  grep -h "Number of violations\|DRT-9910\|Violations left" $$($(1)_LOGS)/5_2_route.log | tail -2; \
+	} | tee $(BUILD)/$(1)/route_summary.txt
+
+# fill, final report with extracted parasitics, GDS, and the hand-off copies
+$$($(1)_RESULTS)/6_final.gds: route-inputs-$(1) $$($(1)_RESULTS)/5_2_route.odb
+	+$$($(1)_ROUTE_FLOW) finish
+	@$(PYTHON) flow/scripts/stage_times.py $$($(1)_LOGS) > $(BUILD)/$(1)/stage_times.txt
+	@for kind in def gds v spef; do cp $$($(1)_RESULTS)/6_final.$$$$kind $(BUILD)/$(1)/final.$$$$kind; done
+	@sed -n '/^final timing/,$$$$p' $$($(1)_LOGS)/6_report.log > $(BUILD)/$(1)/final_report.txt
+	@grep -h "worst slack\|hold buffers" $(BUILD)/$(1)/final_report.txt
+endef
+
+# a routed partition's views for the level above: its LEF, and Liberty of each corner in a session of its
+# own, from constraints without the driving cells and the routed parasitics. They take the place of the
+# placed views under the same names, whose stamps are renewed so that the placed views stay out.
+define partition_view_rules
+$(BUILD)/$(1)/abstract/final/%.lib: $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/abstract/$(1).sdc \
+    flow/scripts/write_partition_views.tcl $$($(1)_SRAM_LIBS)
+	@mkdir -p $$(@D)
+	ABSTRACT_CORNER=$$(patsubst $(1)_%,%,$$*) ABSTRACT_DB=$$($(1)_RESULTS)/6_final.odb \
+	ABSTRACT_SPEF=$$($(1)_RESULTS)/6_final.spef ABSTRACT_SDC=$(BUILD)/$(1)/abstract/$(1).sdc \
+	ABSTRACT_LIBS='$$(call corner_libs,$$(patsubst $(1)_%,%,$$*),$(1))' ABSTRACT_LIB=$$@.new \
+	$$(if $$(filter $(1)_slow,$$*),ABSTRACT_LEF=$$(@D)/$(1).lef) \
+	  /usr/bin/time -f 'views $$*: %e s' $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) \
+	  flow/scripts/write_partition_views.tcl > $$(@D)/$$*.log 2>&1 || { tail $$(@D)/$$*.log; exit 1; }
+	@mv $$@.new $$@
+
+$(BUILD)/$(1)/abstract/final.done: $(foreach corner,slow typ fast,$(BUILD)/$(1)/abstract/final/$(1)_$(corner).lib)
+	@$$(foreach corner,slow typ fast,$$(call refresh,$(BUILD)/$(1)/abstract/$(1)_$$(corner).lib,$$(@D)/final/$(1)_$$(corner).lib,);)
+	@$$(call refresh,$(BUILD)/$(1)/abstract/$(1).lef,$$(@D)/final/$(1).lef,)
+	@touch $(BUILD)/$(1)/abstract/slow.done $(BUILD)/$(1)/abstract/fast.done $$@
+	@tail -qn1 $$(@D)/final/*.log
+endef
+
+corner_libs = $(if $(filter slow,$(1)),$(call vt_libs,SS,$($(2)_PNR_VT)) $(DRIVER_SLOW_LIB),$(if $(filter typ,$(1)),\
+  $(call vt_libs,TT,$($(2)_PNR_VT)) $(DRIVER_TYP_LIB),$(call vt_libs,FF,$($(2)_PNR_VT)) $(DRIVER_FAST_LIB))) $($(2)_SRAM_LIBS)
+
+$(foreach level,$(ROUTED_LEVELS),$(eval $(call route_rules,$(level))))
+$(foreach block,$(filter $(BLOCKS),$(ROUTED_LEVELS)),$(eval $(call partition_view_rules,$(block))))
