@@ -38,15 +38,24 @@ ecte_top_PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/l
 
 BLOCKS = ecte_rail
 
+# partition through the clock tree, routing, fill and GDS
+ROUTED_LEVELS = ecte_rail
+ecte_rail_CTS_SCRIPTS = flow/scripts/ecte_rail_cts_pre.tcl flow/scripts/ecte_rail_cts_post.tcl \
+  flow/scripts/ecte_rail_cts_report.tcl constraints/ecte_rail.flow.sdc $(ecte_rail_SDC)
+ecte_rail_GRT_SCRIPTS = flow/scripts/ecte_rail_global_route_post.tcl flow/scripts/ecte_rail_cts_report.tcl
+ecte_rail_FINAL_SCRIPTS = flow/scripts/ecte_rail_final_report.tcl flow/scripts/ecte_rail_cts_report.tcl
+
 include tools/flow.mk
 include checks/checks.mk
 -include tb/bench.mk
 -include ci.mk
 
-.PHONY: synth-ecte_rail place-ecte_rail synth-ecte_top place-ecte_top ci-flow model
+.PHONY: synth-ecte_rail place-ecte_rail route-ecte_rail final-ecte_rail synth-ecte_top place-ecte_top ci-flow model
 
 synth-ecte_rail: $(BUILD)/ecte_rail/synth.v
 place-ecte_rail: $(BUILD)/ecte_rail/placed.def $(BUILD)/ecte_rail/placed.png $(BUILD)/ecte_rail/placed_timing.txt
+route-ecte_rail: $(ecte_rail_RESULTS)/5_2_route.odb
+final-ecte_rail: $(ecte_rail_RESULTS)/6_final.gds $(BUILD)/ecte_rail/abstract/final.done
 
 synth-ecte_top: $(BUILD)/ecte_top/synth.v
 place-ecte_top: $(BUILD)/ecte_top/placed.def $(BUILD)/ecte_top/placed.png $(BUILD)/ecte_top/placed_timing.txt

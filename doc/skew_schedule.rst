@@ -1,0 +1,117 @@
+ecte_rail skew schedule
+=======================
+
+The partition's clock trees are built for the registers alone. The 24 clock pins of its twelve SRAMs are
+taken off their nets while the trees are built and are hung back on them afterwards. Each face-to-face
+SRAM pair gets one buffer for each of its two clocks above its pin channel, and one trunk buffer for
+each clock feeds these from the register tree's root delay chain or ungated tree. The trunk's tap is
+chosen so that the SRAM clock pins arrive ahead of the mean arrival of their clock's registers. Where a
+tree comes out shorter than its insertion target, delay buffers between the port and the tree's root
+make up the rest, so that padding is shared by every register and SRAM pin of that clock and adds no
+skew.
+
+This is the first schedule. Its offsets are the ones found in the routed run of ecte_rail that was first
+taken to sign-off (``make final-ecte_rail``), read from that run's final report, with extracted
+parasitics read for each corner on its own. The flow aims every SRAM group at 40 ps ahead of its
+registers at SS. The trunks can only tap the tree at buffer outputs, about 25 ps apart on the root delay
+chain, so the groups land between 28 and 57 ps ahead. Every figure that rests on the SRAM views is an
+estimate, because those views are typical only and carry a 10% derate.
+
+Scheduled offsets
+-----------------
+
+An offset is the SRAM clock pin's latency less the mean register latency of the same clock, at the same
+corner. A negative offset is an early clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 10 14 12 30
+
+   * - group
+     - pins
+     - clock
+     - offset at SS
+     - routed at SS
+     - routed at FF
+     - path that needs it
+   * - fragment buffer read clocks (``rclk`` of the eight 128x64)
+     - 8
+     - core_clk
+     - -40 ps
+     - -35.8 to -41.3 ps
+     - -11.4 to -16.6 ps
+     - hold at ``raddr_in`` and ``ren_in`` from the decode slice's read address registers
+   * - fragment buffer write clocks (``wclk`` of the eight 128x64)
+     - 8
+     - rail_rx_clk
+     - -55 ps
+     - -52.3 to -56.7 ps
+     - -28.8 to -33.4 ps
+     - hold at ``waddr_in``, ``wdata_in``, ``wmask_in`` and ``wen_in`` from the receive framer
+   * - transmit buffer write clocks (``wclk`` of the four 64x64)
+     - 4
+     - core_clk
+     - -35 ps
+     - -34.6 to -37.6 ps
+     - -10.3 to -13.1 ps
+     - hold at the write pins from the transmit buffer's row registers
+   * - transmit buffer read clocks (``rclk`` of the four 64x64)
+     - 4
+     - rail_tx_clk
+     - -30 ps
+     - -28.1 to -30.2 ps
+     - -17.7 to -20.0 ps
+     - hold at ``raddr_in`` and ``ren_in`` from the transmit framer
+
+No register group of the partition has a scheduled offset.
+
+Why the SRAM clocks are early
+-----------------------------
+
+Every SRAM input needs 50 ps of hold at every corner, while a register launching from the same tree
+gives little more than its clock-to-output delay at FF. In a trial on the placed partition, with the
+SRAMs left to the tree builder and balanced to within 15 ps of their registers, 246 SRAM inputs missed
+hold at FF by up to 17.8 ps before repair, each needing hold cells from the same budget as the port and
+scan paths. With the offsets above, the worst hold slack at the SRAM inputs at FF is 22.6 ps (transmit
+read pins) to 33.0 ps (fragment read pins), and 268 hold cells still drive SRAM pins directly.
+
+The fragment buffer's read clocks needed an offset for hold alone. The read data reaches the decode
+slice's word register with 376 ps of setup slack at SS, so the read path itself asks for none, and the
+early clock costs the read address path nothing that matters (280 ps of setup slack left at SS).
+
+Register trees
+--------------
+
+Skew is the spread of the register latencies of one clock, SRAM pins aside. Insertion delay is the mean
+register latency from the partition pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 16 16 18
+
+   * - clock
+     - target at SS
+     - insertion at SS
+     - skew at SS
+     - insertion at FF
+     - skew at FF
+   * - core_clk
+     - about 250 ps
+     - 261.6 ps
+     - 17.5 ps
+     - 152.6 ps
+     - 13.1 ps
+   * - rail_rx_clk
+     - 380 ps
+     - 377.9 ps
+     - 15.4 ps
+     - 219.3 ps
+     - 9.6 ps
+   * - rail_tx_clk
+     - 380 ps
+     - 386.0 ps
+     - 8.8 ps
+     - 224.6 ps
+     - 7.5 ps
+
+The root delay chains hold 5 buffers on core_clk and 10 on each rail clock.

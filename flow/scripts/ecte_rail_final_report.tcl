@@ -1,0 +1,15 @@
+source $::env(FLOW_SCRIPTS)/ecte_rail_cts_report.tcl
+
+# The extraction has one rule set, but a SPEF read without a corner leaves the fast corner's hold a few
+# picoseconds off, so each corner reads it on its own.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+report_stage_timing "final timing, extracted parasitics, clocks propagated"
+report_clock_latencies "final tree"
+report_cell_shares "final cells"
+puts ""
+report_checks -path_delay max -scene slow -group_path_count 1 -fields {slew cap} -digits 1
+report_checks -path_delay min -scene fast -group_path_count 1 -fields {slew cap} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
