@@ -5,16 +5,20 @@ module ecte_reset_sync (
   output logic rst_n_out
 );
 
+  logic       clear_n;
   logic [2:0] stage;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in)
+  // test mode holds the synchronizer out of reset, so scan shift never sees a reset edge
+  // and the raw reset reaches nothing but these three clear pins
+  assign clear_n = rst_n_in | test_mode;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n)
       stage <= 3'b000;
     else
       stage <= {stage[1:0], 1'b1};
   end
 
-  // in test mode the reset comes straight from the port, so scan controls it
-  assign rst_n_out = test_mode ? rst_n_in : stage[2];
+  assign rst_n_out = stage[2];
 
 endmodule
