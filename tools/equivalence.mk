@@ -1,0 +1,61 @@
+EQCHECK ?= eqcheck
+EQCHECK_SECONDS ?= 1800
+
+EQCHECK_LIBS = $(call vt_libs,SS,LVT RVT SLVT) \
+  $(addprefix $(LIB_DIR)/,fakeregfile_128x64.lib fakeregfile_64x64.lib fakeram7_256x32.lib)
+
+eqcheck_ecte_rail_RTL = $(COMMON_RTL) $(RAIL_RTL)
+eqcheck_ecte_rail_BOXES =
+eqcheck_ecte_rail_CLOCKS = core_clk rail_rx_clk rail_tx_clk
+eqcheck_ecte_rail_MODE = mode: settled
+
+eqcheck_ecte_top_RTL = $(COMMON_RTL) $(RAIL_RTL) $(TOP_RTL)
+eqcheck_ecte_top_BOXES = --blackbox ecte_rail
+eqcheck_ecte_top_CLOCKS = core_clk $(foreach rail,0 1 2 3 4 5 6 7,rail_rx_clk[$(rail)] rail_tx_clk[$(rail)])
+eqcheck_ecte_top_MODE =
+
+# a job file's list: quoted names with commas between them
+eqcheck_comma = ,
+eqcheck_space = $(eqcheck_empty) $(eqcheck_empty)
+eqcheck_list = [$(subst $(eqcheck_space),$(eqcheck_comma)$(eqcheck_space),$(foreach item,$(1),'$(item)'))]
+
+.PHONY: equivalence $(addprefix equivalence-,$(LEVELS))
+equivalence: $(addprefix equivalence-,$(LEVELS))
+
+# The placed netlist against the RTL. eqcheck wants a real folder with its inputs one folder below. The chains
+# are stitched after placement and the RTL ties scan_out, so the scan outputs are taken off both designs and
+# scan_en is held at 0. The partition's registers are compared in mode settled, because the names of its
+# arrival FIFO words do not pair; the top's pair by name, which a search of this size needs. The inner stages
+# of synthesis, where build/LEVEL/stages holds them, guide the search.
+$(addprefix equivalence-,$(LEVELS)): equivalence-%: $(BUILD)/%/placed.def $(EQCHECK_LIBS)
+	@set -e; dir=$$(realpath $(BUILD))/eqcheck/$*; rm -rf $$dir; mkdir -p $$dir/in; \
+	$(SYNTH_EXE) ref --top $* $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) $(eqcheck_$*_BOXES) \
+	  --remove-port scan_out -o $$dir/in/ref.v --findings $$dir/in/ref.findings $(eqcheck_$*_RTL) \
+	  > $$dir/ref.log 2>&1 || { tail $$dir/ref.log; exit 1; }; \
+	printf '%s\n' 'read_db $$::env(EQCHECK_DB)' 'set block [ord::get_db_block]' \
+	  'foreach bterm [$$block getBTerms] {' \
+	  '  if {[string match scan_out* [$$bterm getName]]} { odb::dbBTerm_destroy $$bterm }' '}' \
+	  'write_verilog $$::env(EQCHECK_NETLIST)' > $$dir/netlist.tcl; \
+	EQCHECK_DB=$($*_RESULTS)/3_place.odb EQCHECK_NETLIST=$$dir/in/net.v \
+	  $(PNR_EXE) -exit -no_init $$dir/netlist.tcl > $$dir/netlist.log 2>&1 || { tail $$dir/netlist.log; exit 1; }; \
+	if [ -d $(BUILD)/$*/stages ]; then cp -r $(BUILD)/$*/stages $$dir/in/stages; fi; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$*'"; \
+	  echo "verilog_design2_top: '$*'"; \
+	  echo "liberty_files: $(call eqcheck_list,$(abspath $(EQCHECK_LIBS)))"; \
+	  $(if $(eqcheck_$*_MODE),echo "$(eqcheck_$*_MODE)";) \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: $(call eqcheck_list,$(eqcheck_$*_CLOCKS))"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(FLOW_THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_SECONDS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	  if [ -d $$dir/in/stages ]; then echo "hints: ['in/stages']"; fi; } > $$dir/job.yaml; \
+	cd $$dir && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -3 eqcheck.out; exit 1; }; }; \
+	grep -o "Verdict: .*" eqcheck.out | cut -c1-300
+
