@@ -1,0 +1,91 @@
+{
+  "top": "ecte_rail",
+  "files": [
+    "rtl/common/ecte_pkg.sv",
+    "rtl/common/ecte_sync.sv",
+    "rtl/common/ecte_reset_sync.sv",
+    "rtl/common/ecte_clock_gate.sv",
+    "rtl/common/ecte_ram_128x64.sv",
+    "rtl/common/ecte_ram_64x64.sv",
+    "rtl/rail/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.7092,
+      "target_ns": 0.7092
+    },
+    {
+      "port": "rail_rx_clk",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "rail_tx_clk",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rail_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rail_tx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ecte_tb",
+    "instance": "dut.u_rail0",
+    "files": [
+      "rtl/common/ecte_ram_256x32.sv",
+      "rtl/top/*.sv",
+      "tb/ecte_model_pkg.sv",
+      "tb/ecte_bench_pkg.sv",
+      "tb/ecte_axil_master.sv",
+      "tb/ecte_control_check.sv",
+      "tb/ecte_dma_sink.sv",
+      "tb/ecte_dma_source.sv",
+      "tb/ecte_rail_sink.sv",
+      "tb/ecte_rail_source.sv",
+      "tb/ecte_stream_check.sv",
+      "tb/ecte_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ecte_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ecte_rail/config.mk",
+    "sdc": [
+      "constraints/ecte_rail.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
