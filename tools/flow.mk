@@ -42,8 +42,8 @@ $(1)_RESULTS = $$($(1)_ORFS)/results/asap7/$(1)/base
 $(1)_LOGS = $$($(1)_ORFS)/logs/asap7/$(1)/base
 $(1)_SRAM_LIBS = $$(addprefix $(LIB_DIR)/,$$(addsuffix .lib,$$($(1)_SRAMS)))
 $(1)_SYNTH_LIBS = $$(call vt_libs,SS,$$($(1)_SYNTH_VT)) $(DRIVER_SLOW_LIB) $$($(1)_SRAM_LIBS)
-$(1)_ABSTRACT_VIEWS = $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/abstract/$$(block).lef \
-  $(BUILD)/$$(block)/abstract/$$(block)_slow.lib $(BUILD)/$$(block)/abstract/$$(block)_fast.lib)
+$(1)_ABSTRACT_VIEWS = $$(foreach block,$$($(1)_BLOCKS),$(BUILD)/$$(block)/abstract/final/$$(block).lef \
+  $$(foreach corner,slow typ fast,$(BUILD)/$$(block)/abstract/final/$$(block)_$$(corner).lib))
 $(1)_FLOW_DEPENDENCIES = $$($(1)_ABSTRACT_VIEWS)
 $(1)_FLOW_ARGS = DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$($(1)_ORFS) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) SKIP_REPORT_METRICS=1 \
@@ -51,7 +51,7 @@ $(1)_FLOW_ARGS = DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$($(1)_
   SDC_FILE=$$(CURDIR)/$$($(1)_SDC) DONT_USE_CELLS='$(PNR_DONT_USE)' \
   ECTE_LIB_DIR=$$(CURDIR)/$(LIB_DIR) DRIVER_SLOW_LIB=$(DRIVER_SLOW_LIB) DRIVER_FAST_LIB=$(DRIVER_FAST_LIB) \
   SCAN_CHAIN_FILE=$$(CURDIR)/$(BUILD)/$(1)/scan_chains.txt \
-  $$(foreach block,$$($(1)_BLOCKS),ABSTRACT_DIR=$$(CURDIR)/$(BUILD)/$$(block)/abstract)
+  $$(foreach block,$$($(1)_BLOCKS),ABSTRACT_DIR=$$(CURDIR)/$(BUILD)/$$(block)/abstract/final)
 $(1)_FLOW = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $$($(1)_FLOW_ARGS) \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
@@ -105,28 +105,13 @@ $(BUILD)/$(1)/placed_timing.txt: $$($(1)_RESULTS)/3_place.odb flow/scripts/repor
 	@grep -h "^core_clk\|^wns\|^tns" $$@ || true
 endef
 
-# a placed partition's views for the level above: its LEF, and Liberty of each corner in a session of its own,
-# from constraints without the driving cells, which the model would count into every arc
+# the partition's constraints for its views, without the driving cells, which a timing model would count into every arc
 define abstract_rules
 $(BUILD)/$(1)/abstract/$(1).sdc: $$($(1)_SDC)
 	@mkdir -p $$(@D)
 	sed '/set_driving_cell/d' $$< > $$@.new
 	@$$(call refresh,$$@,$$@.new,); rm -f $$@.new
 
-$(BUILD)/$(1)/abstract/%.done: $$($(1)_RESULTS)/3_place.odb $(BUILD)/$(1)/abstract/$(1).sdc flow/scripts/write_abstract.tcl \
-    $$($(1)_SRAM_LIBS)
-	@mkdir -p $$(@D)/new
-	ABSTRACT_CORNER=$$* ABSTRACT_DB=$$< ABSTRACT_SDC=$(BUILD)/$(1)/abstract/$(1).sdc ABSTRACT_RC=$(ASAP7_DIR)/setRC.tcl \
-	ABSTRACT_LIBS='$$(if $$(filter slow,$$*),$$(call vt_libs,SS,$$($(1)_PNR_VT)) $(DRIVER_SLOW_LIB),$$(call vt_libs,FF,$$($(1)_PNR_VT)) $(DRIVER_FAST_LIB)) $$($(1)_SRAM_LIBS)' \
-	ABSTRACT_LIB=$$(@D)/new/$(1)_$$*.lib $$(if $$(filter slow,$$*),ABSTRACT_LEF=$$(@D)/new/$(1).lef) \
-	  $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/scripts/write_abstract.tcl > $$(@D)/$$*.log 2>&1 \
-	  || { tail $$(@D)/$$*.log; exit 1; }
-	@$$(call refresh,$$(@D)/$(1)_$$*.lib,$$(@D)/new/$(1)_$$*.lib,)
-	@$$(if $$(filter slow,$$*),$$(call refresh,$$(@D)/$(1).lef,$$(@D)/new/$(1).lef,))
-	@touch $$@
-
-$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_slow.lib: $(BUILD)/$(1)/abstract/slow.done ;
-$(BUILD)/$(1)/abstract/$(1)_fast.lib: $(BUILD)/$(1)/abstract/fast.done ;
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -169,8 +154,7 @@ $$($(1)_RESULTS)/6_final.gds: route-inputs-$(1) $$($(1)_RESULTS)/5_2_route.odb
 endef
 
 # a routed partition's views for the level above: its LEF, and Liberty of each corner in a session of its
-# own, from constraints without the driving cells and the routed parasitics. They take the place of the
-# placed views under the same names, whose stamps are renewed so that the placed views stay out.
+# own, from constraints without the driving cells and the routed parasitics
 define partition_view_rules
 $(BUILD)/$(1)/abstract/final/%.lib: $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/abstract/$(1).sdc \
     flow/scripts/write_partition_views.tcl $$($(1)_SRAM_LIBS)
@@ -183,10 +167,10 @@ $(BUILD)/$(1)/abstract/final/%.lib: $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/a
 	  flow/scripts/write_partition_views.tcl > $$(@D)/$$*.log 2>&1 || { tail $$(@D)/$$*.log; exit 1; }
 	@mv $$@.new $$@
 
+$(BUILD)/$(1)/abstract/final/$(1).lef: $(BUILD)/$(1)/abstract/final/$(1)_slow.lib ;
+
 $(BUILD)/$(1)/abstract/final.done: $(foreach corner,slow typ fast,$(BUILD)/$(1)/abstract/final/$(1)_$(corner).lib)
-	@$$(foreach corner,slow typ fast,$$(call refresh,$(BUILD)/$(1)/abstract/$(1)_$$(corner).lib,$$(@D)/final/$(1)_$$(corner).lib,);)
-	@$$(call refresh,$(BUILD)/$(1)/abstract/$(1).lef,$$(@D)/final/$(1).lef,)
-	@touch $(BUILD)/$(1)/abstract/slow.done $(BUILD)/$(1)/abstract/fast.done $$@
+	@touch $$@
 	@tail -qn1 $$(@D)/final/*.log
 endef
 
