@@ -50,7 +50,8 @@ include checks/checks.mk
 -include tb/bench.mk
 -include ci.mk
 
-.PHONY: synth-ecte_rail place-ecte_rail route-ecte_rail final-ecte_rail synth-ecte_top place-ecte_top ci-flow model
+.PHONY: synth-ecte_rail place-ecte_rail route-ecte_rail final-ecte_rail synth-ecte_top place-ecte_top ci-flow model \
+  flow-results flow-results-faults
 
 synth-ecte_rail: $(BUILD)/ecte_rail/synth.v
 place-ecte_rail: $(BUILD)/ecte_rail/placed.def $(BUILD)/ecte_rail/placed.png $(BUILD)/ecte_rail/placed_timing.txt
@@ -60,9 +61,23 @@ final-ecte_rail: $(ecte_rail_RESULTS)/6_final.gds $(BUILD)/ecte_rail/abstract/fi
 synth-ecte_top: $(BUILD)/ecte_top/synth.v
 place-ecte_top: $(BUILD)/ecte_top/placed.def $(BUILD)/ecte_top/placed.png $(BUILD)/ecte_top/placed_timing.txt
 
-# every level through placement, then the floorplan and scan targets of the placed levels
-ci-flow: place-ecte_rail place-ecte_top
+# the partition through routing and its views, the top through placement, then the floorplan and scan
+# targets of the placed levels, and slack and router violations against the open items
+ci-flow: place-ecte_rail final-ecte_rail place-ecte_top
 	$(MAKE) floorplan-check
+	$(MAKE) flow-results
+
+flow-results:
+	$(PYTHON) checks/flow_results.py $(BUILD) signoff/pending
+
+# a fast-corner hold miss and router violations must fail, a listed placement miss must not
+flow-results-faults:
+	@if $(PYTHON) checks/flow_results.py tests/cases/flow_results tests/cases/flow_results/pending \
+	    > $(BUILD)/flow_results_faults.log; then echo "flow results: the damaged reports passed"; exit 1; fi
+	@grep -q "^FAIL  routed-hold-ecte_rail-fast" $(BUILD)/flow_results_faults.log
+	@grep -q "^FAIL  router-drc-ecte_rail" $(BUILD)/flow_results_faults.log
+	@grep -q "^OPEN  placed-setup-ecte_top" $(BUILD)/flow_results_faults.log
+	@echo "flow results: damaged reports caught"
 
 model:
 	$(MAKE) -C model/murphi

@@ -11,7 +11,7 @@ include tools/equivalence.mk
 .PHONY: ci $(addprefix ci-signoff-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS)) \
   floorplan-check $(addprefix floorplan-check-,$(LEVELS)) floorplan-check-faults
 
-ci: $(addprefix ci-signoff-,$(LEVELS)) ci-flow $(addprefix ci-early-,$(LEVELS)) floorplan-check equivalence
+ci: $(addprefix ci-signoff-,$(LEVELS)) ci-flow flow-results-faults $(addprefix ci-early-,$(LEVELS)) equivalence
 
 $(addprefix ci-signoff-,$(LEVELS)): ci-signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_SOURCE_CHECKS) --out $(BUILD)/signoff/$*.ci
@@ -25,7 +25,7 @@ FLOORPLAN_CELL_LEFS = $(addprefix $(ASAP7_DIR)/lef/,asap7_tech_1x_201209.lef asa
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 floorplan_ecte_rail_LEFS = $(FLOORPLAN_CELL_LEFS) $(addprefix $(ASAP7_DIR)/lef/,fakeregfile_128x64.lef fakeregfile_64x64.lef)
 floorplan_ecte_top_LEFS = $(FLOORPLAN_CELL_LEFS) $(addprefix $(ASAP7_DIR)/lef/,fakeregfile_128x64.lef fakeram7_256x32.lef) \
-  $(BUILD)/ecte_rail/abstract/ecte_rail.lef
+  $(BUILD)/ecte_rail/abstract/final/ecte_rail.lef
 floorplan_ecte_rail_RTL = $(COMMON_RTL) $(RAIL_RTL)
 floorplan_ecte_top_RTL = $(COMMON_RTL) $(RAIL_RTL) $(TOP_RTL)
 FLOORPLAN_BOXES = $(ASAP7_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \

@@ -30,9 +30,9 @@ output_ns = [0.0, 0.071]
 
 [[macro]]
 name = "ecte_rail"
-lef = "$rail/abstract/ecte_rail.lef"
+lef = "$rail/abstract/final/ecte_rail.lef"
 gds = "$rail/final.gds"
-lib = { slow = "$rail/abstract/ecte_rail_slow.lib", typical = "$rail/abstract/ecte_rail_typ.lib", fast = "$rail/abstract/ecte_rail_fast.lib" }
+lib = { slow = "$rail/abstract/final/ecte_rail_slow.lib", typical = "$rail/abstract/final/ecte_rail_typ.lib", fast = "$rail/abstract/final/ecte_rail_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
