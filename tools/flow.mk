@@ -95,6 +95,12 @@ $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def flow/scripts/placed_picture.t
 	  $(PICTURE_EXE) -exit -no_init -threads 2 flow/scripts/placed_picture.tcl > $$(@D)/placed_png.log 2>&1 \
 	  || { tail $$(@D)/placed_png.log; exit 1; }
 
+runs/pictures/$(1)_%.png: $(BUILD)/$(1)/%.def flow/scripts/placed_picture.tcl
+	@mkdir -p $$(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$$($(1)_PICTURE_LEFS) $$(filter %.lef,$$($(1)_ABSTRACT_VIEWS))' PICTURE_DEF=$$< PICTURE=$$@ \
+	  PICTURE_WIDTH=900 $(PICTURE_EXE) -exit -no_init -threads 2 flow/scripts/placed_picture.tcl > $(BUILD)/$(1)/$$*_png.log 2>&1 \
+	  || { tail $(BUILD)/$(1)/$$*_png.log; exit 1; }
+
 $(BUILD)/$(1)/placed_timing.txt: $$($(1)_RESULTS)/3_place.odb flow/scripts/report_placed.tcl
 	TIMING_DB=$$< TIMING_SDC=$$($(1)_SDC) TIMING_LIBS='$$(call vt_libs,SS,$$($(1)_PNR_VT)) $(DRIVER_SLOW_LIB) \
 	  $$($(1)_SRAM_LIBS) $$(filter %_slow.lib,$$($(1)_ABSTRACT_VIEWS))' \
