@@ -133,7 +133,17 @@
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=patterns",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=rx_reset",
+      "+test=tx_reset",
+      "+test=core_reset",
+      "+test=control",
+      "+test=transmit",
+      "+test=review",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",

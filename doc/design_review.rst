@@ -156,7 +156,8 @@ been run and passes.
      - Sender epoch in the header (CTRL.tx_epoch, changed by software after each core reset). The
        tracker matches epoch and sequence number, and a partial message of another epoch ends as
        lost.
-     - test=review (sender core reset in mid-traffic with a new epoch), and make model
+     - test=review (sender core reset in mid-traffic with a new epoch), test=protocol (older
+       epoch's fragments after the new epoch's message), and make model
      - planned
    * - R15
      - A stalled transmit rail whose buffer filled in the middle of a message kept the other rails
@@ -190,7 +191,8 @@ been run and passes.
      - serious
      - The slot is freed at the grant and keeps the last finished epoch and sequence number. Later
        fragments of that message are discarded and counted in FRAG_DISCARD.
-     - test=review (late and duplicate fragments), and make model
+     - test=review (late and duplicate fragments), test=protocol (fragments after their message's
+       grant, and of an older epoch), and make model
      - planned
    * - R19
      - Message timers ran while the block itself held messages back, so intact messages were
@@ -199,7 +201,8 @@ been run and passes.
      - Timers pause while a granted message waits, while the egress has no credit and while a rail
        has all eight buffer slots held.
      - test=backpressure (short TIMEOUT with dma_out_ready held low: no intact message returned
-       lost), and make model
+       lost), test=protocol (fragment refused by a full rail or queued behind a waiting arrival),
+       and make model
      - planned
 
 Two weaknesses found later by reasoning have no fix. They are stated in the Specification, section

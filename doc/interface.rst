@@ -624,7 +624,8 @@ ignore writes. Every response is OKAY.
      - [15:8]
      - rw
      - 0
-     - tx_epoch, sent with every message that starts on dma_in after the write
+     - tx_epoch, sent with every message that starts on dma_in after the write, advanced after
+       every core reset (section Receive rules)
    * - 0x004
      - TX_DISABLE
      - [7:0]
@@ -636,7 +637,7 @@ ignore writes. Every response is OKAY.
      - [23:0]
      - rw
      - 0x004000
-     - message timeout in core cycles, 0 for none
+     - message timeout in core cycles, loaded into a message's timer at its allocation, 0 for none
    * - 0x00C
      - STATUS
      - [7:0]
@@ -678,7 +679,7 @@ ignore writes. Every response is OKAY.
      - [31:0]
      - ro, cow
      - 0
-     - late and duplicate fragments discarded
+     - late, duplicate and older fragments discarded
    * - 0x14C
      - MSG_SENT
      - [31:0]
@@ -707,9 +708,9 @@ Counters are 32 bits, run on core_clk and saturate at 0xFFFFFFFF. Each counts at
 core cycle, and every event source gives at most one. RX_GOOD and RX_BAD count when the tracker pops
 the record, so a good frame that is then discarded counts in RX_GOOD and FRAG_DISCARD. MSG_REBUILT
 and MSG_LOST count when the start beat of a message, or its lost beat, is taken on dma_out.
-FRAG_DISCARD counts every arrival freed through arr_free, and the tracker discards at most one
-record per cycle. In normal operation the two last fragments of a message arrive after its grant and
-are discarded, so FRAG_DISCARD grows by up to two per message.
+FRAG_DISCARD counts every arrival freed through arr_free. In normal operation the two last fragments
+of a message arrive after its grant and are discarded, so FRAG_DISCARD grows by up to two per
+message.
 
 A counter is cleared at one core_clk edge, the third after the write's handshake edge. An event
 counted at that edge is kept, so the counter then reads 1. A read of a counter includes every event
@@ -718,50 +719,97 @@ counted up to the first core_clk edge after its handshake edge.
 Receive rules
 -------------
 
-The tracker has 16 message slots, and the slot of a message is seq[3:0]. A slot holds busy, epoch,
-sequence number, the bitmap of rails arrived, the buffer slot of each rail and the timer. Each slot
-also keeps the last finished (epoch, sequence number), which is empty after core reset.
+The tracker has 16 message slots, and the slot of message (e, s) is s[3:0]. A slot holds busy, the
+epoch and s[15:4], the bitmap of rails arrived, the buffer slot of each rail, the timer, and the
+flags written (descriptor in the RAM), ended and expired. Each slot also keeps the last finished
+(epoch, sequence number), which is empty after core reset.
 
-A record with status other than 0 is counted in RX_BAD, popped, and has no other effect. A good record
-for (e, s) is judged against its slot:
+Messages are ordered by epoch, then by sequence number, both in serial-number order. Epoch a is
+newer than epoch b when (a − b) mod 256 lies in 1 to 127. Within one epoch, sequence number a is
+newer than b when (a − b) mod 65536 lies in 1 to 32767. A message of a newer epoch is newer than
+every message of an older one, and two values exactly half the space apart are not ordered. Because
+a sender numbers its messages from 0 after its core reset, software must advance the sender's
+CTRL.tx_epoch by 1 to 127 after every core reset of the sender and before its first message.
+
+A record with status other than 0 is counted in RX_BAD, popped, and has no other effect. A good
+record (e, s) of rail r is judged against its slot:
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 26 34 40
 
-   * - slot state
+   * - slot
+     - record
      - action
-   * - busy with (e, s), rail bit clear
-     - take the fragment, set the rail bit
-   * - busy with (e, s), rail bit set
-     - duplicate, discard
-   * - free, last finished is (e, s)
-     - late, discard
-   * - free, otherwise
-     - allocate: busy, (e, s), the rail bit, timer 0, descriptor written
-   * - busy with (e', s'), e' ≠ e
-     - the message in the slot is ended and becomes eligible at once, and the record waits
-   * - busy with (e, s'), s' ≠ s
+   * - busy with (e, s)
+     - rail bit r clear
+     - join: set the rail bit, keep the buffer slot
+   * - busy with (e, s)
+     - rail bit r set
+     - discard (duplicate)
+   * - busy with (e', s')
+     - e newer than e'
+     - end the message in the slot, the record waits
+   * - busy with (e, s')
+     - s newer than s'
      - the record waits until the slot is free
+   * - busy with (e', s')
+     - any other (e, s), which is older or not ordered
+     - discard (older message)
+   * - free, last finished (e", s")
+     - (e, s) not newer than (e", s")
+     - discard (late)
+   * - free
+     - otherwise
+     - allocate: busy, (e, s), the rail bit, timer loaded with TIMEOUT, and the descriptor written
+       to the RAM
 
 A discarded record is popped, its buffer slot is freed with arr_free and it is counted in
 FRAG_DISCARD. A waiting record is not popped, so the records behind it on the same rail wait too.
 
-A busy slot is eligible when six or more rails have arrived, when its timer has reached TIMEOUT
-(TIMEOUT ≠ 0), or when it has been ended by another epoch. The tracker loads its grant register with
-one eligible slot in a cycle in which the register is empty or being taken. At that edge the slot
-becomes free and its (e, s) becomes its last finished. A grant with fewer than six rails is lost.
-Otherwise the six lowest-numbered arrived rails are used and the other two, u1 < u2, give the pattern
-index. Arrived rails that are not used are freed with the message's last command (cmd_free with
-cmd_use = 0). The bitmap update, the eligibility test and the grant are one core cycle, so a fragment
-taken at the grant's edge belongs to the granted message, and one taken later is late.
+A busy slot is eligible once its descriptor is written and six or more rails have arrived, its timer
+has expired, or it has been ended. A grant with fewer than six rails is lost, whatever made the slot
+eligible, so a message ended by a newer epoch is rebuilt when six of its fragments had arrived and
+lost otherwise. A sixth arrival and a timer expiry in the same cycle make a complete message. The
+tracker loads its grant register only while it is empty, with one eligible slot chosen round robin
+from the slot after the last one granted, so two grants are at least two cycles apart. At that edge
+the slot becomes free and its (e, s) becomes its last finished. The six lowest-numbered arrived
+rails are used and the other two, u1 < u2, give the pattern index. Arrived rails that are not used
+are freed with the message's last command (cmd_free with cmd_use = 0).
 
-The timer of a busy slot counts core cycles from its allocation. It does not advance in a cycle in
-which a grant is waiting to be taken, the decode control has no egress credit, or some partition's
-ctl_full is 1. A change of TIMEOUT applies to every running timer within 4 core cycles, and a slot
-whose timer is already at or above the new value becomes eligible. A lost message is therefore
-returned no sooner than TIMEOUT core cycles after the trailer of its first fragment was taken at a
-rail port.
+A record is taken from a rail only while the rail's arrival register is empty, so a rail delivers at
+most one good record every two cycles. The record is judged in the cycle after it is taken and acts
+in the cycle after that. A judgement made in the cycle in which its slot is allocated or granted is
+not used, and the record is judged again in the next cycle. A join that acts in the cycle of the
+grant belongs to the granted message. In one cycle, at most one record is discarded and at most one
+record allocates a given slot, in both cases the lowest-numbered rail. The other records are judged
+again, so those of the new message join it two cycles after its allocation. A grant waits until the
+descriptor of its message is written.
+
+The timer of a slot is loaded with TIMEOUT at the allocation and counts down in every cycle in which
+it is not paused. The slot becomes eligible when it runs out, and a timer loaded with 0 never runs
+out. A write to TIMEOUT therefore applies to messages allocated 4 or more core cycles after the
+write's handshake edge, and never to a timer that is already loaded. Every timer pauses while the
+grant register holds a grant that has not been taken and while the decode control has no egress
+credit. The timer of slot j also pauses while some rail is blocked, has not arrived in slot j, and
+has not delivered a good record of the message in slot j or of a newer one. A rail is blocked while
+its ctl_full is 1 or its record waits in the tracker. The tracker updates what each rail has
+delivered for one slot a cycle, so this pause can last up to 16 cycles longer than its cause. A lost
+message is returned no sooner than TIMEOUT core cycles (the value at its allocation) after the
+trailer of its first fragment was taken at a rail port.
+
+The last finished records are cleared once the tracker has been idle, with no busy slot and no
+record in its arrival registers, for TIMEOUT core cycles. The system must therefore keep every
+frame's delay on its link below TIMEOUT, so that a late fragment reaches the tracker within TIMEOUT
+core cycles of its message's grant. A fragment that comes after the records are cleared is taken as
+a new message and reported lost.
+
+A message whose first fragment reaches the tracker after a newer message of the same slot has been
+allocated is discarded without a report, which is a known limit. Every message is therefore reported
+exactly once, rebuilt or lost, as long as no rail runs 16 or more messages ahead of another (about
+700 ns at the full rate of one message per 61 core cycles), no fragment of an old epoch is still on
+its way when the new epoch's message of the same slot arrives, and late fragments keep to TIMEOUT as
+required above.
 
 The decode control takes a grant at the edge after it has issued the last command of the previous
 one, or at the edge after the grant register loads when it is idle (edge 1 of the latency table). At
@@ -947,19 +995,11 @@ Requests that meet
    * - rewrite of the bank that was just switched off
      - safe from the B response of the switch, because every message taken with the old bank has
        read its entry by then
-   * - two good records for one tracker slot in one cycle
-     - those with the slot's (e, s), or for a free slot the (e, s) of the lowest-numbered rail
-       among them, are taken together (one allocation, the descriptor of the lowest-numbered
-       rail). Records with another (e, s) wait and are judged in a later cycle
-   * - a record and a grant of the same slot in one cycle
-     - the record belongs to the granted message. If it makes seven or eight rails, the extra
-       rail is freed with the last command. A record in any later cycle is late
-   * - two records to be discarded in one cycle
-     - the one of the lower-numbered rail is discarded, the other waits a cycle
-   * - sixth arrival and timer expiry in one cycle
-     - the message is complete and is rebuilt
+   * - several good records for one tracker slot, a record and a grant of the same slot, or a sixth
+       arrival and a timer expiry, in one cycle
+     - as section Receive rules gives them
    * - several eligible slots
-     - one grant a cycle, in a free order. Messages return in grant order
+     - one grant at a time, round robin. Messages return in grant order
    * - free and fill of the same buffer slot
      - they cannot meet: the rail side fills a slot only after its free has crossed, and the core
        side frees only slots handed over to it

@@ -36,13 +36,13 @@ Receive
   1 KB slots). The arrival record (sequence number, epoch, slot, status and the 64-bit descriptor)
   crosses to core_clk through a four-entry asynchronous FIFO and goes to the fragment-arrival
   tracker. The tracker writes the descriptor into its 256x32 RAM on the first arrival of a message
-  and grants a decode when six fragments are in or when the message's timer expires. The decode
-  control reads the erasure pattern's coefficients and sends one read command per row to every
-  partition. Each partition's decode slice reads its word and multiplies every byte by the two
-  coefficients of the two missing lanes. The spine XORs the products into the missing lanes, and
-  the host egress turns the 192-byte rows into 128-byte beats on the DMA port. The egress holds an
-  8-row FIFO whose credits go back to the decode control, so rows in flight are kept while
-  dma_out_ready is low.
+  and grants a decode when six fragments are in, when the message's timer expires or when a fragment
+  of a newer epoch ends it. The decode control reads the erasure pattern's coefficients and sends
+  one read command per row to every partition. Each partition's decode slice reads its word and
+  multiplies every byte by the two coefficients of the two missing lanes. The spine XORs the
+  products into the missing lanes, and the host egress turns the 192-byte rows into 128-byte beats
+  on the DMA port. The egress holds an 8-row FIFO whose credits go back to the decode control, so
+  rows in flight are kept while dma_out_ready is low.
 
 The code
 --------
@@ -500,11 +500,15 @@ flipped) it reported that all 64 rows of pattern 13 were rebuilt wrong and exite
 Known limitations
 -----------------
 
-The tracker keeps one last finished (epoch, sequence number) per slot. A fragment that its rail
-delivers 16 or more messages late is therefore not recognized as late. It waits for its slot, is taken
-as a new message and is returned lost when its timer expires, so the host can see a lost message for
-a sequence number that it already received.
+Each message slot of the tracker holds one message and keeps only the last finished one. A message
+whose first fragment reaches the tracker after a newer message of the same slot has been allocated
+is therefore discarded without a report. Within one epoch this needs one rail to run 16 or more
+messages ahead of another. Across a core reset of the sender it needs only a fragment of the old
+epoch that is still on its way when the new epoch's message of the same slot arrives.
 
-An arrival whose epoch differs from the message in its slot ends that message at once. A fragment of
-the previous epoch that arrives after a sender's core reset can therefore end a partial message of
-the new epoch, which is then returned lost.
+The last finished records are cleared after the tracker has been idle for one timeout, so TIMEOUT
+must exceed the delay of any frame on its link. A fragment that arrives later than that is taken as
+a new message and returned lost, so the host sees a second report for a message it has already
+received.
+
+The exact rules are given in the Interface document, section Receive rules.

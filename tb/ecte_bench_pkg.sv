@@ -74,17 +74,21 @@ package ecte_bench_pkg;
     bit [7:0] maybe;
     real arrival_time [RAILS];
     bit output_started;
+    bit discarded;
     int outputs;
     int lost_outputs;
     int order;
+    real output_ns;
     function new(ecte_message message);
       this.message = message;
       certain = '0;
       maybe = '0;
       output_started = 0;
+      discarded = 0;
       outputs = 0;
       lost_outputs = 0;
       order = 0;
+      output_ns = 0.0;
       for (int r = 0; r < RAILS; r++)
         arrival_time[r] = 0.0;
     endfunction
@@ -168,7 +172,7 @@ package ecte_bench_pkg;
       if (certain)
         rx_good_min[rail]++;
       have = record.certain | record.maybe;
-      if (record.output_started) begin
+      if (record.output_started || record.discarded) begin
         frame.delivery = DELIVERY_LATE;
         discard_max++;
         if (certain)
@@ -217,6 +221,7 @@ package ecte_bench_pkg;
         records[key].certain = '0;
         records[key].maybe = '0;
         records[key].output_started = 0;
+        records[key].discarded = 0;
       end
       current = null;
       beat_index = 0;
@@ -244,10 +249,14 @@ package ecte_bench_pkg;
         have = record.certain | record.maybe;
         if (record.output_started)
           fail($sformatf("message seq %0d epoch %0d returned twice", record.message.seq, record.message.epoch), now_ns);
+        if (record.discarded)
+          fail($sformatf("message seq %0d epoch %0d returned, although each of its fragments came after a newer message",
+                         record.message.seq, record.message.epoch), now_ns);
         record.output_started = 1;
         record.outputs++;
         outputs_total++;
         record.order = outputs_total;
+        record.output_ns = now_ns;
         if (desc[63]) begin
           arrived = data[23:16];
           old_certain = '0;
@@ -315,7 +324,7 @@ package ecte_bench_pkg;
       int count;
       count = 0;
       foreach (records[key]) begin
-        if (records[key].output_started)
+        if (records[key].output_started || records[key].discarded)
           continue;
         if (popcount(records[key].certain) >= DATA_RAILS)
           count++;
@@ -333,7 +342,7 @@ package ecte_bench_pkg;
       text = "";
       shown = 0;
       foreach (records[key]) begin
-        if (records[key].output_started || shown >= 4)
+        if (records[key].output_started || records[key].discarded || shown >= 4)
           continue;
         if (popcount(records[key].certain) >= DATA_RAILS || (timeout_enabled && records[key].certain != 0)) begin
           text = {text, $sformatf(" seq %0d epoch %0d rails %b;", records[key].message.seq, records[key].message.epoch,
@@ -348,7 +357,7 @@ package ecte_bench_pkg;
 
     function void final_check(real now_ns);
       foreach (records[key]) begin
-        if (records[key].output_started)
+        if (records[key].output_started || records[key].discarded)
           continue;
         if (popcount(records[key].certain) >= DATA_RAILS)
           fail($sformatf("message seq %0d epoch %0d desc %h with rails %b never returned", records[key].message.seq,

@@ -837,13 +837,20 @@ module ecte_tb;
     wait_rebuilt(scoreboard.rebuilt_seen);
   endtask
 
+  // with the host stalled no decode ends, so a slot can come back only through a discard (a seventh
+  // or eighth fragment that reached the tracker after the grant); every frame taken beyond the eight
+  // slots must be matched by a count in FRAG_DISCARD
   task automatic check_all_slots();
     int frames_before [RAILS];
     int starts_before [RAILS];
     real deadline;
     bit full;
     ecte_message ninth;
+    bit [31:0] discards_before;
+    bit [31:0] discards_after;
+    int beyond;
     dma_out_mode = READY_LOW;
+    u_axil.read(FRAG_DISCARD, discards_before);
     for (int r = 0; r < RAILS; r++)
       frames_before[r] = rx_frames[r];
     for (int i = 0; i < BUF_SLOTS; i++)
@@ -866,9 +873,40 @@ module ecte_tb;
     for (int r = 0; r < RAILS; r++)
       starts_before[r] = rx_starts[r];
     wait_core(300);
+    u_axil.read(FRAG_DISCARD, discards_after);
+    beyond = 0;
     for (int r = 0; r < RAILS; r++)
-      if (rx_starts[r] != starts_before[r])
-        fail($sformatf("rail %0d took a ninth frame while its eight slots were held", r), $realtime);
+      beyond += rx_starts[r] - starts_before[r];
+    if (beyond > int'(discards_after - discards_before))
+      fail($sformatf("%0d frames taken beyond the eight slots of their rails, but only %0d fragments discarded", beyond,
+                     discards_after - discards_before), $realtime);
+    dma_out_mode = READY_HIGH;
+    wait_drain();
+  endtask
+
+  // every buffer slot has come back: each rail takes eight frames while the host is stalled
+  task automatic check_slots_free();
+    int frames_before [RAILS];
+    real deadline;
+    bit full;
+    dma_out_mode = READY_LOW;
+    for (int r = 0; r < RAILS; r++)
+      frames_before[r] = rx_frames[r];
+    for (int i = 0; i < BUF_SLOTS; i++)
+      send_rx(next_rx_message(), 8'hff, 0);
+    deadline = $realtime + 2000.0;
+    full = 0;
+    while (!full && $realtime < deadline) begin
+      wait_core(1);
+      full = 1;
+      for (int r = 0; r < RAILS; r++)
+        if (rx_frames[r] - frames_before[r] < BUF_SLOTS)
+          full = 0;
+    end
+    for (int r = 0; r < RAILS; r++)
+      if (rx_frames[r] - frames_before[r] < BUF_SLOTS)
+        fail($sformatf("rail %0d took only %0d of eight frames, so a buffer slot was never freed", r,
+                       rx_frames[r] - frames_before[r]), $realtime);
     dma_out_mode = READY_HIGH;
     wait_drain();
   endtask
@@ -1067,6 +1105,7 @@ module ecte_tb;
     ecte_message held;
     ecte_message waiting;
     int lost_before;
+    int late_cycles;
     start_up();
     set_timeout(400);
 
@@ -1140,14 +1179,20 @@ module ecte_tb;
     clear_counters();
     check_counters();
 
-    // last, because a message taken as new again is reported a second time
-    phase("a fragment that comes after its message was returned and the tracker sat idle is still late");
+    // the tracker is idle from the grant on, and a fragment within TIMEOUT of the grant must still find
+    // the last finished record, so the frame is aimed at about 350 of the 400 cycles
+    phase("a fragment that comes while the tracker is idle, within TIMEOUT of its grant, is late");
     message = next_rx_message();
     send_rx(message, 8'h3f, 1);
-    wait_drain();
-    wait_core(1000);
+    wait_started(message);
+    wait_core(260);
     send_frame(message, 6);
     wait_rx_idle();
+    late_cycles = int'((rx_trailer_ns[6] - scoreboard.find(message).output_ns) / core_period_actual);
+    $display("late frame taken %0d core cycles after beat 0 of its message, TIMEOUT %0d", late_cycles, timeout_value);
+    if (late_cycles > timeout_value - 40)
+      fail($sformatf("late frame taken %0d cycles after beat 0, outside the window of TIMEOUT %0d", late_cycles,
+                     timeout_value), $realtime);
     wait_core(1000);
     wait_drain();
     check_counters();
@@ -1451,9 +1496,14 @@ module ecte_tb;
 
   task automatic test_control();
     ecte_message message;
+    ecte_message held;
+    ecte_message timed;
+    ecte_record record;
     int pairs [$];
     bit banks_done;
     int lost_before;
+    int cycles;
+    real first_ns;
     tx_epoch_value = 8'h5a;
 
     phase("frames offered from time zero are not taken before the receive enable");
@@ -1549,18 +1599,40 @@ module ecte_tb;
     clear_counters();
     check_counters();
 
-    // last, because a message that is never reported lost holds its slots for the rest of the run
-    phase("timeout zero never expires, and a new TIMEOUT applies to the running timer");
+    phase("timeout zero never expires, and a new TIMEOUT applies from the next allocation on");
     set_timeout(0);
     lost_before = scoreboard.lost_seen;
-    message = next_rx_message();
-    send_rx(message, 8'h1f, 0);
+    held = next_rx_message();
+    send_rx(held, 8'h1f, 0);
     wait_core(1500);
     if (scoreboard.lost_seen != lost_before)
       fail("message reported lost with TIMEOUT at zero", $realtime);
     set_timeout(300);
+    timed = next_rx_message();
+    send_rx(timed, 8'h1f, 0);
     wait_lost(lost_before + 1, 2000.0);
+    record = scoreboard.find(timed);
+    if (record.lost_outputs != 1) begin
+      fail("message allocated after the TIMEOUT write not reported lost first", $realtime);
+    end else begin
+      first_ns = 1.0e12;
+      for (int r = 0; r < RAILS; r++)
+        if (record.certain[r] && record.arrival_time[r] < first_ns)
+          first_ns = record.arrival_time[r];
+      cycles = int'((record.output_ns - first_ns) / core_period_actual);
+      $display("lost beat %0d core cycles after the first trailer, TIMEOUT 300", cycles);
+      if (cycles < 300 || cycles > 400)
+        fail($sformatf("lost beat %0d cycles after the first trailer with TIMEOUT 300 and no pause", cycles), $realtime);
+    end
+    wait_core(1500);
+    if (scoreboard.find(held).outputs != 0)
+      fail("message allocated while TIMEOUT was 0 returned before its sixth fragment", $realtime);
+    send_frame(held, 5);
     wait_drain(2000.0);
+    record = scoreboard.find(held);
+    if (record.outputs != 1 || record.lost_outputs != 0)
+      fail("message allocated while TIMEOUT was 0 not rebuilt once its sixth fragment came", $realtime);
+    check_counters();
   endtask
 
   task automatic test_transmit();
@@ -1713,13 +1785,296 @@ module ecte_tb;
     wait_drain();
     check_counters();
 
-    // last, because a message that is never returned holds its slots for the rest of the run
-    phase("a message of an earlier epoch whose (epoch, seq) is not its slot's last finished is taken as new");
+    // the older frames come within TIMEOUT of the grants, so the last finished records still stand
+    phase("a message of an older epoch after a newer epoch finished its slot is discarded and counted");
+    set_timeout(2000);
+    rx_epoch = rx_epoch + 8'h02;
     for (int s = 0; s < 4; s++)
-      send_rx(make_message(s, 8'h02), 8'hff, 1);
+      send_rx(make_message(s, rx_epoch), 8'hff, 1);
     wait_drain();
-    send_rx(make_message(2, 8'h01), 8'hff, 1);
-    wait_drain(2000.0);
+    stale = make_message(2, rx_epoch - 8'h01);
+    scoreboard.find(stale).discarded = 1;
+    send_rx(stale, 8'hff, 1);
+    wait_rx_idle();
+    wait_core(200);
+    wait_drain();
+    check_counters();
+    check_slots_free();
+  endtask
+
+  task automatic wait_taken(int rail, int target, real limit_ns = 3000.0);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (rx_frames[rail] < target) begin
+      wait_core(1);
+      if ($realtime > deadline) begin
+        fail($sformatf("rail %0d took only %0d of %0d frames", rail, rx_frames[rail], target), $realtime);
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_returned(ecte_message message, bit lost, string text);
+    ecte_record record;
+    record = scoreboard.find(message);
+    if (record.outputs != 1 || record.lost_outputs != (lost ? 1 : 0))
+      fail($sformatf("%s: seq %0d epoch %0d returned %0d times, %0d of them lost", text, message.seq, message.epoch,
+                     record.outputs, record.lost_outputs), $realtime);
+  endtask
+
+  // records of the columns nearer the tracker may take fewer cycles to reach it, so with `by_column`
+  // each column's frames are queued one core cycle later than the column west of it; `shift_ns`
+  // moves the group against the rail clocks
+  task automatic send_together(ecte_message message, bit [7:0] rails, real shift_ns, bit by_column);
+    for (int r = 0; r < RAILS; r++)
+      if (rails[r])
+        fork
+          automatic int rail = r;
+          begin
+            #(shift_ns + (by_column ? (rail % 4) * core_period_actual : 0.0));
+            send_frame(message, rail, FRAME_GOOD, 0);
+          end
+        join_none
+    #(shift_ns + 4.0 * core_period_actual);
+  endtask
+
+  task automatic test_protocol();
+    ecte_message old_message;
+    ecte_message new_message;
+    ecte_message first;
+    ecte_message ahead;
+    ecte_message message;
+    ecte_message decoding;
+    ecte_message granted;
+    ecte_message reuse;
+    ecte_message blocker;
+    ecte_message held;
+    ecte_message lost_messages [$];
+    ecte_message together [$];
+    bit [7:0] rails;
+    int target;
+    int base;
+    int lost_before;
+    int frames_before [RAILS];
+    int starts_before;
+    int starts_full [RAILS];
+    rx_epoch = 8'h60;
+    start_up();
+
+    phase("older epoch in a busy tracker slot: the late fragment is discarded, the new message returned once");
+    old_message = make_message(0, rx_epoch);
+    scoreboard.find(old_message).discarded = 1;
+    rx_epoch++;
+    new_message = make_message(0, rx_epoch);
+    target = rx_frames[2] + 1;
+    send_frame(new_message, 2);
+    wait_taken(2, target);
+    wait_core(20);
+    target = rx_frames[1] + 1;
+    send_frame(old_message, 1);
+    send_frame(new_message, 1);
+    wait_taken(1, target);
+    wait_core(20);
+    send_rx(new_message, 8'hf9, 1);
+    wait_drain();
+    expect_returned(new_message, 0, "message of the new epoch");
+    check_counters();
+
+    phase("partial message ended by a newer epoch: lost once, its late fragments discarded before and after the grant");
+    old_message = make_message(1, rx_epoch);
+    target = rx_frames[5] + 1;
+    send_rx(old_message, 8'h30, 0);
+    wait_taken(5, target);
+    wait_core(20);
+    rx_epoch++;
+    new_message = make_message(1, rx_epoch);
+    send_rx(new_message, 8'h07, 0);
+    wait_started(old_message);
+    target = rx_frames[3] + 1;
+    send_frame(old_message, 3);
+    send_frame(new_message, 3);
+    wait_taken(3, target);
+    wait_core(20);
+    send_rx(new_message, 8'h30, 1);
+    wait_started(new_message);
+    send_frame(old_message, 6);
+    send_frame(new_message, 6);
+    wait_drain();
+    expect_returned(old_message, 1, "message ended by a newer epoch");
+    expect_returned(new_message, 0, "message of the newer epoch");
+    check_counters();
+
+    // the first message is 16 behind on the other rails, so it finds its tracker slot taken by a
+    // newer message and is discarded without a report
+    phase("rail 7 sixteen messages ahead while rails 0-6 are full");
+    set_timeout(4000);
+    base = 16;
+    first = make_message(base, rx_epoch);
+    scoreboard.find(first).discarded = 1;
+    ahead = make_message(base + 16, rx_epoch);
+    target = rx_frames[7] + 1;
+    send_frame(ahead, 7);
+    wait_taken(7, target);
+    wait_core(20);
+    dma_out_mode = READY_LOW;
+    send_rx(first, 8'h7f, 0);
+    for (int k = 1; k < 16; k++)
+      send_rx(make_message(base + k, rx_epoch), 8'h7f, 0);
+    send_rx(ahead, 8'h7f, 0);
+    wait_core(1500);
+    for (int r = 0; r < 7; r++)
+      starts_full[r] = rx_starts[r];
+    wait_core(300);
+    for (int r = 0; r < 7; r++)
+      if (rx_starts[r] != starts_full[r] || rx_queue[r].size() == 0)
+        fail($sformatf("rail %0d did not fill up while the host was stalled", r), $realtime);
+    dma_out_mode = READY_HIGH;
+    wait_drain(8000.0);
+    expect_returned(ahead, 0, "message that rail 7 sent 16 ahead");
+    rx_seq = base + 17;
+    check_counters();
+    check_slots_free();
+
+    phase("rails 5-7 dead: every message lost by timeout, the full rails hold no timer");
+    set_timeout(1000);
+    lost_before = scoreboard.lost_seen;
+    for (int r = 0; r < RAILS; r++)
+      frames_before[r] = rx_frames[r];
+    for (int k = 0; k < 12; k++) begin
+      message = next_rx_message();
+      lost_messages.push_back(message);
+      send_rx(message, 8'h1f, 0);
+    end
+    wait_lost(lost_before + 1, 3000.0);
+    for (int r = 0; r < 5; r++)
+      if (rx_frames[r] - frames_before[r] != BUF_SLOTS)
+        fail($sformatf("rail %0d took %0d frames before the first loss, not its eight slots", r,
+                       rx_frames[r] - frames_before[r]), $realtime);
+    wait_lost(lost_before + 12, 6000.0);
+    wait_drain();
+    foreach (lost_messages[i])
+      expect_returned(lost_messages[i], 1, "message with three rails dead");
+    check_counters();
+    check_slots_free();
+
+    phase("first fragments on two to eight rails close together: one allocation, rebuilt once");
+    for (int count = 2; count <= RAILS; count++)
+      for (int shift = 0; shift < 4; shift++) begin
+        message = next_rx_message();
+        together.push_back(message);
+        rails = 8'((1 << count) - 1);
+        for (int r = 0; r < RAILS; r++)
+          frames_before[r] = rx_frames[r];
+        send_together(message, rails, 0.32 * shift, shift % 2);
+        for (int r = 0; r < RAILS; r++)
+          if (rails[r])
+            wait_taken(r, frames_before[r] + 1);
+        wait_core(10);
+        if (count < DATA_RAILS)
+          send_rx(message, 8'((1 << DATA_RAILS) - 1) & ~rails, 0);
+      end
+    wait_drain();
+
+    // the records of message m+16 wait on their rails while m holds the tracker slot, so when m
+    // times out they all judge the free slot in one cycle and only the lowest rail may allocate
+    phase("records of one message on two to eight rails released in one cycle: one allocation, rebuilt once");
+    set_timeout(300);
+    lost_messages.delete();
+    for (int count = 2; count <= RAILS; count++) begin
+      blocker = next_rx_message();
+      lost_messages.push_back(blocker);
+      target = rx_frames[7] + 1;
+      send_frame(blocker, 7);
+      wait_taken(7, target);
+      wait_core(20);
+      message = make_message(blocker.seq + 16, rx_epoch);
+      together.push_back(message);
+      rx_seq = blocker.seq + 17;
+      rails = 8'((1 << count) - 1);
+      send_rx(message, rails, 0);
+      wait_started(blocker);
+      wait_core(20);
+      if (count < DATA_RAILS)
+        send_rx(message, 8'((1 << DATA_RAILS) - 1) & ~rails, 0);
+    end
+    wait_drain();
+    foreach (together[i])
+      expect_returned(together[i], 0, "message whose first fragments met");
+    foreach (lost_messages[i])
+      expect_returned(lost_messages[i], 1, "message lost by timeout");
+    check_counters();
+    check_slots_free();
+
+    // the grant waits while row credits are out, the tracker slot is free from the grant on, and the
+    // message 16 later writes its descriptor into the same RAM words
+    phase("grant held while the host is stalled and message s+16 takes the tracker slot of s");
+    dma_out_mode = READY_LOW;
+    decoding = next_rx_message();
+    send_rx(decoding, 8'hff, 0);
+    wait_status_bit(8, 1);
+    granted = next_rx_message();
+    send_rx(granted, 8'hff, 0);
+    wait_rx_idle();
+    wait_core(50);
+    reuse = make_message(granted.seq + 16, rx_epoch);
+    send_rx(reuse, 8'hff, 0);
+    wait_rx_idle();
+    wait_core(500);
+    dma_out_mode = READY_HIGH;
+    wait_drain();
+    expect_returned(granted, 0, "message whose grant waited");
+    expect_returned(reuse, 0, "message that took the tracker slot of the waiting grant");
+    if (scoreboard.find(reuse).order < scoreboard.find(granted).order)
+      fail("message s+16 returned before message s", $realtime);
+    rx_seq = granted.seq + 17;
+    check_counters();
+
+    // the fillers time out 1500 cycles after their allocation and free rail 0, and the message behind
+    // them, allocated with TIMEOUT 300, must wait for its rail 0 fragment however long that takes
+    phase("complete message whose rail 0 fragment is refused by the full rail: no timeout");
+    set_timeout(1500);
+    target = rx_frames[0] + BUF_SLOTS;
+    for (int k = 0; k < BUF_SLOTS; k++)
+      send_frame(next_rx_message(), 0);
+    wait_taken(0, target);
+    wait_core(20);
+    set_timeout(300);
+    lost_before = scoreboard.lost_seen;
+    starts_before = rx_starts[0];
+    held = next_rx_message();
+    send_rx(held, 8'h3f, 0);
+    wait_core(800);
+    if (scoreboard.lost_seen != lost_before || scoreboard.find(held).outputs != 0)
+      fail("message returned or a filler lost while rail 0 was full", $realtime);
+    if (rx_starts[0] != starts_before)
+      fail("rail 0 took a frame while its eight slots were held", $realtime);
+    wait_drain();
+    expect_returned(held, 0, "message held back by a full rail");
+    check_counters();
+
+    phase("complete message whose rail 0 fragment is queued behind a waiting arrival: no timeout");
+    set_timeout(1500);
+    blocker = next_rx_message();
+    target = rx_frames[0] + 1;
+    send_frame(blocker, 0);
+    wait_taken(0, target);
+    wait_core(20);
+    set_timeout(300);
+    lost_before = scoreboard.lost_seen;
+    message = make_message(blocker.seq + 16, rx_epoch);
+    send_frame(message, 0);
+    held = make_message(blocker.seq + 17, rx_epoch);
+    rx_seq = blocker.seq + 18;
+    send_rx(held, 8'h3f, 0);
+    wait_core(800);
+    if (scoreboard.lost_seen != lost_before || scoreboard.find(held).outputs != 0)
+      fail("message returned or a message lost while rail 0 waited for a tracker slot", $realtime);
+    wait_drain();
+    expect_returned(blocker, 1, "message that held the tracker slot");
+    expect_returned(message, 1, "message that waited for the tracker slot");
+    expect_returned(held, 0, "message queued behind a waiting arrival");
+    check_counters();
+    check_slots_free();
   endtask
 
   task automatic test_fourstate();
@@ -1770,6 +2125,7 @@ module ecte_tb;
       "control": test_control();
       "transmit": test_transmit();
       "review": test_review();
+      "protocol": test_protocol();
       "fourstate": test_fourstate();
       default: fail($sformatf("unknown test %s", test_name), $realtime);
     endcase
