@@ -3,8 +3,8 @@ SIGNOFF_CORES ?= 4
 YOSYS ?= yosys
 OPENROAD ?= openroad
 
-# sign-off's checks that need only the sources; mutants join once the testbench passes
-CI_SOURCE_CHECKS ?= lock,design,bench
+# sign-off's checks that need only the sources
+CI_SOURCE_CHECKS ?= lock,design,bench,mutants
 
 include tools/equivalence.mk
 
