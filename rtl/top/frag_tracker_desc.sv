@@ -33,6 +33,7 @@ module frag_tracker_desc
   logic [31:0] ram_wdata;
   logic [31:0] ram_rdata;
   logic [31:0] desc_low;
+  logic [DESC_BITS-2:0] desc_kept;
 
   // port order: the grant's two reads, then the writer
   assign port_write = writer_active & ~read_start & ~read_second;
@@ -118,12 +119,15 @@ module frag_tracker_desc
   );
 
   // descriptor capture, word 0 two edges and word 1 three edges after the grant
+  // bit 63 leaves the block as the lost flag, which the egress sets, so it is not kept
   always_ff @(posedge clk) begin
     if (capture_low)
       desc_low <= ram_rdata;
     if (capture_high)
-      desc <= {ram_rdata, desc_low};
+      desc_kept <= {ram_rdata[30:0], desc_low};
   end
+
+  assign desc = {1'b0, desc_kept};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
