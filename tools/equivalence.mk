@@ -56,6 +56,13 @@ $(addprefix equivalence-,$(LEVELS)): equivalence-%: $(BUILD)/%/placed.def $(EQCH
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \
 	  if [ -d $$dir/in/stages ]; then echo "hints: ['in/stages']"; fi; } > $$dir/job.yaml; \
-	cd $$dir && { $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -3 eqcheck.out; exit 1; }; }; \
-	grep -o "Verdict: .*" eqcheck.out | cut -c1-300
+	listed=$$(grep -c "^equivalence-$* " $(CURDIR)/signoff/pending || true); \
+	if (cd $$dir && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1); then \
+	  grep -o "Verdict: .*" $$dir/eqcheck.out | cut -c1-300; \
+	  if [ $$listed -ne 0 ]; then echo "equivalence-$*: proved, but still listed in signoff/pending"; exit 1; fi; \
+	else \
+	  tail -3 $$dir/eqcheck.out; \
+	  if [ $$listed -eq 0 ]; then exit 1; fi; \
+	  echo "equivalence-$*: open, listed in signoff/pending"; \
+	fi
 
