@@ -1,0 +1,103 @@
+Runs
+====
+
+Every run that decided something, with its record. Slack is setup at SS (placement with ideal
+clocks, routing with extracted parasitics and propagated clocks), hold at FF, both with 5% OCV and
+the locked uncertainty. Overflow is the global router's count of tracks over its 75% capacity; in
+every partition run each such edge still had free tracks. Area is standard-cell area without fill
+and decap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial synthesis
+     - 62733f1
+     - ecte_rail
+     - synthesis
+     - met
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 2,530
+     - Trial synthesis at full size
+   * - trial synthesis
+     - dcac779
+     - ecte_top
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,349
+     - Trial synthesis at full size
+   * - first outline
+     - 00aaa69
+     - ecte_rail
+     - placement
+     - +168
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 3,013
+     - First placement of both levels
+   * - resized outline
+     - 34da068
+     - ecte_rail
+     - placement
+     - +134
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 3,005
+     - First placement of both levels
+   * - first placement
+     - 00aaa69
+     - ecte_top
+     - placement
+     - -403
+     - -98,393
+     - n/a
+     - n/a
+     - n/a
+     - 25,657
+     - First placement of both levels
+   * - first routing
+     - 0c09e9a
+     - ecte_rail
+     - sign-off run
+     - +145.5
+     - 0
+     - +5.5
+     - 269
+     - 0
+     - 3,182
+     - Partition through routing and a first sign-off run
+   * - routing after the reset fix
+     - 0209f26
+     - ecte_rail
+     - views
+     - +107.8
+     - 0
+     - +4.0
+     - 933
+     - 0
+     - 3,196
+     - this table
+
+The layout pictures in ``pictures/`` are made by the flow's picture rule
+(``make runs/pictures/LEVEL_STAGE.png``) from the DEF of that stage; they are generated files.
