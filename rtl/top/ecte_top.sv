@@ -93,6 +93,19 @@ module ecte_top (
   logic [7:0][63:0]     enc_desc;
   logic [7:0]           enc_credit;
 
+  logic [3:0]           column_rx_enable;
+
+  logic [7:0]           partition_full;
+  logic [7:0]           partition_arr_valid;
+  logic [7:0]           partition_arr_ready;
+  logic [7:0][15:0]     partition_arr_seq;
+  logic [7:0][7:0]      partition_arr_epoch;
+  logic [7:0][63:0]     partition_arr_desc;
+  logic [7:0][2:0]      partition_arr_slot;
+  logic [7:0][1:0]      partition_arr_status;
+  logic [7:0]           partition_free_valid;
+  logic [7:0][2:0]      partition_free_slot;
+
   logic [7:0]           rail_full;
   logic [7:0]           arr_valid;
   logic [7:0]           arr_ready;
@@ -222,7 +235,6 @@ module ecte_top (
   host_ingress u_host_ingress (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
-    .scan_en         (scan_en),
     .dma_in_valid    (dma_in_valid),
     .dma_in_ready    (dma_in_ready),
     .dma_in_data     (dma_in_data),
@@ -409,6 +421,82 @@ module ecte_top (
     .idle          (egress_idle)
   );
 
+  // static control crosses the spine one column a cycle
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n)
+      column_rx_enable <= 4'd0;
+    else
+      column_rx_enable <= {column_rx_enable[2:0], rx_enable};
+  end
+
+  // arrival records go east to the tracker through two register slices, and the full flags and
+  // the discard frees through two register stages. every rail takes the same delay, because a
+  // fragment that reaches the tracker after its message is granted is discarded as late, and a
+  // delay that grew with the distance would make the fragments of the west columns late
+  localparam int HOPS = 2;
+
+  for (genvar rail = 0; rail < 8; rail++) begin : gen_arrival
+
+    logic [HOPS:0]       valid;
+    logic [HOPS:0]       ready;
+    logic [HOPS:0][92:0] record;
+    logic [HOPS:0]       full;
+    logic [HOPS:0]       free_valid;
+    logic [HOPS:0][2:0]  free_slot;
+
+    assign valid[0] = partition_arr_valid[rail];
+    assign partition_arr_ready[rail] = ready[0];
+    assign record[0] = {partition_arr_seq[rail], partition_arr_epoch[rail], partition_arr_desc[rail],
+                        partition_arr_slot[rail], partition_arr_status[rail]};
+    assign full[0] = partition_full[rail];
+    assign partition_free_valid[rail] = free_valid[0];
+    assign partition_free_slot[rail] = free_slot[0];
+
+    for (genvar hop = 0; hop < HOPS; hop++) begin : gen_hop
+      logic       full_stage;
+      logic       free_valid_stage;
+      logic [2:0] free_slot_stage;
+
+      register_slice #(
+        .WIDTH (93)
+      ) u_slice (
+        .clk       (core_clk),
+        .rst_n     (core_rst_sync_n),
+        .scan_en   (scan_en),
+        .in_valid  (valid[hop]),
+        .in_ready  (ready[hop]),
+        .in_data   (record[hop]),
+        .out_valid (valid[hop+1]),
+        .out_ready (ready[hop+1]),
+        .out_data  (record[hop+1])
+      );
+
+      always_ff @(posedge core_clk) begin
+        if (!core_rst_sync_n) begin
+          full_stage <= 1'b0;
+          free_valid_stage <= 1'b0;
+        end else begin
+          full_stage <= full[hop];
+          free_valid_stage <= free_valid[hop+1];
+        end
+      end
+
+      always_ff @(posedge core_clk)
+        free_slot_stage <= free_slot[hop+1];
+
+      assign full[hop+1] = full_stage;
+      assign free_valid[hop] = free_valid_stage;
+      assign free_slot[hop] = free_slot_stage;
+    end
+
+    assign arr_valid[rail] = valid[HOPS];
+    assign ready[HOPS] = arr_ready[rail];
+    assign {arr_seq[rail], arr_epoch[rail], arr_desc[rail], arr_slot[rail], arr_status[rail]} = record[HOPS];
+    assign rail_full[rail] = full[HOPS];
+    assign free_valid[HOPS] = arr_free_valid[rail];
+    assign free_slot[HOPS] = arr_free_slot[rail];
+  end
+
   // partitions, column k holds rails k and 4+k
   ecte_rail u_rail0 (
     .core_clk       (core_clk),
@@ -434,17 +522,17 @@ module ecte_top (
     .rail_tx_end    (rail_tx_end[0]),
     .rail_tx_bytes  (rail_tx_bytes[5:0]),
     .ctl_rail_index (3'd0),
-    .ctl_rx_enable  (rx_enable),
-    .ctl_full       (rail_full[0]),
-    .arr_valid      (arr_valid[0]),
-    .arr_ready      (arr_ready[0]),
-    .arr_seq        (arr_seq[0]),
-    .arr_epoch      (arr_epoch[0]),
-    .arr_desc       (arr_desc[0]),
-    .arr_slot       (arr_slot[0]),
-    .arr_status     (arr_status[0]),
-    .arr_free_valid (arr_free_valid[0]),
-    .arr_free_slot  (arr_free_slot[0]),
+    .ctl_rx_enable  (column_rx_enable[0]),
+    .ctl_full       (partition_full[0]),
+    .arr_valid      (partition_arr_valid[0]),
+    .arr_ready      (partition_arr_ready[0]),
+    .arr_seq        (partition_arr_seq[0]),
+    .arr_epoch      (partition_arr_epoch[0]),
+    .arr_desc       (partition_arr_desc[0]),
+    .arr_slot       (partition_arr_slot[0]),
+    .arr_status     (partition_arr_status[0]),
+    .arr_free_valid (partition_free_valid[0]),
+    .arr_free_slot  (partition_free_slot[0]),
     .cmd_valid      (cmd_valid[0]),
     .cmd_use        (cmd_use[0]),
     .cmd_slot       (cmd_slot[0]),
@@ -488,17 +576,17 @@ module ecte_top (
     .rail_tx_end    (rail_tx_end[1]),
     .rail_tx_bytes  (rail_tx_bytes[11:6]),
     .ctl_rail_index (3'd1),
-    .ctl_rx_enable  (rx_enable),
-    .ctl_full       (rail_full[1]),
-    .arr_valid      (arr_valid[1]),
-    .arr_ready      (arr_ready[1]),
-    .arr_seq        (arr_seq[1]),
-    .arr_epoch      (arr_epoch[1]),
-    .arr_desc       (arr_desc[1]),
-    .arr_slot       (arr_slot[1]),
-    .arr_status     (arr_status[1]),
-    .arr_free_valid (arr_free_valid[1]),
-    .arr_free_slot  (arr_free_slot[1]),
+    .ctl_rx_enable  (column_rx_enable[1]),
+    .ctl_full       (partition_full[1]),
+    .arr_valid      (partition_arr_valid[1]),
+    .arr_ready      (partition_arr_ready[1]),
+    .arr_seq        (partition_arr_seq[1]),
+    .arr_epoch      (partition_arr_epoch[1]),
+    .arr_desc       (partition_arr_desc[1]),
+    .arr_slot       (partition_arr_slot[1]),
+    .arr_status     (partition_arr_status[1]),
+    .arr_free_valid (partition_free_valid[1]),
+    .arr_free_slot  (partition_free_slot[1]),
     .cmd_valid      (cmd_valid[1]),
     .cmd_use        (cmd_use[1]),
     .cmd_slot       (cmd_slot[1]),
@@ -542,17 +630,17 @@ module ecte_top (
     .rail_tx_end    (rail_tx_end[2]),
     .rail_tx_bytes  (rail_tx_bytes[17:12]),
     .ctl_rail_index (3'd2),
-    .ctl_rx_enable  (rx_enable),
-    .ctl_full       (rail_full[2]),
-    .arr_valid      (arr_valid[2]),
-    .arr_ready      (arr_ready[2]),
-    .arr_seq        (arr_seq[2]),
-    .arr_epoch      (arr_epoch[2]),
-    .arr_desc       (arr_desc[2]),
-    .arr_slot       (arr_slot[2]),
-    .arr_status     (arr_status[2]),
-    .arr_free_valid (arr_free_valid[2]),
-    .arr_free_slot  (arr_free_slot[2]),
+    .ctl_rx_enable  (column_rx_enable[2]),
+    .ctl_full       (partition_full[2]),
+    .arr_valid      (partition_arr_valid[2]),
+    .arr_ready      (partition_arr_ready[2]),
+    .arr_seq        (partition_arr_seq[2]),
+    .arr_epoch      (partition_arr_epoch[2]),
+    .arr_desc       (partition_arr_desc[2]),
+    .arr_slot       (partition_arr_slot[2]),
+    .arr_status     (partition_arr_status[2]),
+    .arr_free_valid (partition_free_valid[2]),
+    .arr_free_slot  (partition_free_slot[2]),
     .cmd_valid      (cmd_valid[2]),
     .cmd_use        (cmd_use[2]),
     .cmd_slot       (cmd_slot[2]),
@@ -596,17 +684,17 @@ module ecte_top (
     .rail_tx_end    (rail_tx_end[3]),
     .rail_tx_bytes  (rail_tx_bytes[23:18]),
     .ctl_rail_index (3'd3),
-    .ctl_rx_enable  (rx_enable),
-    .ctl_full       (rail_full[3]),
-    .arr_valid      (arr_valid[3]),
-    .arr_ready      (arr_ready[3]),
-    .arr_seq        (arr_seq[3]),
-    .arr_epoch      (arr_epoch[3]),
-    .arr_desc       (arr_desc[3]),
-    .arr_slot       (arr_slot[3]),
-    .arr_status     (arr_status[3]),
-    .arr_free_valid (arr_free_valid[3]),
-    .arr_free_slot  (arr_free_slot[3]),
+    .ctl_rx_enable  (column_rx_enable[3]),
+    .ctl_full       (partition_full[3]),
+    .arr_valid      (partition_arr_valid[3]),
+    .arr_ready      (partition_arr_ready[3]),
+    .arr_seq        (partition_arr_seq[3]),
+    .arr_epoch      (partition_arr_epoch[3]),
+    .arr_desc       (partition_arr_desc[3]),
+    .arr_slot       (partition_arr_slot[3]),
+    .arr_status     (partition_arr_status[3]),
+    .arr_free_valid (partition_free_valid[3]),
+    .arr_free_slot  (partition_free_slot[3]),
     .cmd_valid      (cmd_valid[3]),
     .cmd_use        (cmd_use[3]),
     .cmd_slot       (cmd_slot[3]),
@@ -650,17 +738,17 @@ module ecte_top (
     .rail_tx_end    (rail_tx_end[4]),
     .rail_tx_bytes  (rail_tx_bytes[29:24]),
     .ctl_rail_index (3'd4),
-    .ctl_rx_enable  (rx_enable),
-    .ctl_full       (rail_full[4]),
-    .arr_valid      (arr_valid[4]),
-    .arr_ready      (arr_ready[4]),
-    .arr_seq        (arr_seq[4]),
-    .arr_epoch      (arr_epoch[4]),
-    .arr_desc       (arr_desc[4]),
-    .arr_slot       (arr_slot[4]),
-    .arr_status     (arr_status[4]),
-    .arr_free_valid (arr_free_valid[4]),
-    .arr_free_slot  (arr_free_slot[4]),
+    .ctl_rx_enable  (column_rx_enable[0]),
+    .ctl_full       (partition_full[4]),
+    .arr_valid      (partition_arr_valid[4]),
+    .arr_ready      (partition_arr_ready[4]),
+    .arr_seq        (partition_arr_seq[4]),
+    .arr_epoch      (partition_arr_epoch[4]),
+    .arr_desc       (partition_arr_desc[4]),
+    .arr_slot       (partition_arr_slot[4]),
+    .arr_status     (partition_arr_status[4]),
+    .arr_free_valid (partition_free_valid[4]),
+    .arr_free_slot  (partition_free_slot[4]),
     .cmd_valid      (cmd_valid[4]),
     .cmd_use        (cmd_use[4]),
     .cmd_slot       (cmd_slot[4]),
@@ -704,17 +792,17 @@ module ecte_top (
     .rail_tx_end    (rail_tx_end[5]),
     .rail_tx_bytes  (rail_tx_bytes[35:30]),
     .ctl_rail_index (3'd5),
-    .ctl_rx_enable  (rx_enable),
-    .ctl_full       (rail_full[5]),
-    .arr_valid      (arr_valid[5]),
-    .arr_ready      (arr_ready[5]),
-    .arr_seq        (arr_seq[5]),
-    .arr_epoch      (arr_epoch[5]),
-    .arr_desc       (arr_desc[5]),
-    .arr_slot       (arr_slot[5]),
-    .arr_status     (arr_status[5]),
-    .arr_free_valid (arr_free_valid[5]),
-    .arr_free_slot  (arr_free_slot[5]),
+    .ctl_rx_enable  (column_rx_enable[1]),
+    .ctl_full       (partition_full[5]),
+    .arr_valid      (partition_arr_valid[5]),
+    .arr_ready      (partition_arr_ready[5]),
+    .arr_seq        (partition_arr_seq[5]),
+    .arr_epoch      (partition_arr_epoch[5]),
+    .arr_desc       (partition_arr_desc[5]),
+    .arr_slot       (partition_arr_slot[5]),
+    .arr_status     (partition_arr_status[5]),
+    .arr_free_valid (partition_free_valid[5]),
+    .arr_free_slot  (partition_free_slot[5]),
     .cmd_valid      (cmd_valid[5]),
     .cmd_use        (cmd_use[5]),
     .cmd_slot       (cmd_slot[5]),
@@ -758,17 +846,17 @@ module ecte_top (
     .rail_tx_end    (rail_tx_end[6]),
     .rail_tx_bytes  (rail_tx_bytes[41:36]),
     .ctl_rail_index (3'd6),
-    .ctl_rx_enable  (rx_enable),
-    .ctl_full       (rail_full[6]),
-    .arr_valid      (arr_valid[6]),
-    .arr_ready      (arr_ready[6]),
-    .arr_seq        (arr_seq[6]),
-    .arr_epoch      (arr_epoch[6]),
-    .arr_desc       (arr_desc[6]),
-    .arr_slot       (arr_slot[6]),
-    .arr_status     (arr_status[6]),
-    .arr_free_valid (arr_free_valid[6]),
-    .arr_free_slot  (arr_free_slot[6]),
+    .ctl_rx_enable  (column_rx_enable[2]),
+    .ctl_full       (partition_full[6]),
+    .arr_valid      (partition_arr_valid[6]),
+    .arr_ready      (partition_arr_ready[6]),
+    .arr_seq        (partition_arr_seq[6]),
+    .arr_epoch      (partition_arr_epoch[6]),
+    .arr_desc       (partition_arr_desc[6]),
+    .arr_slot       (partition_arr_slot[6]),
+    .arr_status     (partition_arr_status[6]),
+    .arr_free_valid (partition_free_valid[6]),
+    .arr_free_slot  (partition_free_slot[6]),
     .cmd_valid      (cmd_valid[6]),
     .cmd_use        (cmd_use[6]),
     .cmd_slot       (cmd_slot[6]),
@@ -812,17 +900,17 @@ module ecte_top (
     .rail_tx_end    (rail_tx_end[7]),
     .rail_tx_bytes  (rail_tx_bytes[47:42]),
     .ctl_rail_index (3'd7),
-    .ctl_rx_enable  (rx_enable),
-    .ctl_full       (rail_full[7]),
-    .arr_valid      (arr_valid[7]),
-    .arr_ready      (arr_ready[7]),
-    .arr_seq        (arr_seq[7]),
-    .arr_epoch      (arr_epoch[7]),
-    .arr_desc       (arr_desc[7]),
-    .arr_slot       (arr_slot[7]),
-    .arr_status     (arr_status[7]),
-    .arr_free_valid (arr_free_valid[7]),
-    .arr_free_slot  (arr_free_slot[7]),
+    .ctl_rx_enable  (column_rx_enable[3]),
+    .ctl_full       (partition_full[7]),
+    .arr_valid      (partition_arr_valid[7]),
+    .arr_ready      (partition_arr_ready[7]),
+    .arr_seq        (partition_arr_seq[7]),
+    .arr_epoch      (partition_arr_epoch[7]),
+    .arr_desc       (partition_arr_desc[7]),
+    .arr_slot       (partition_arr_slot[7]),
+    .arr_status     (partition_arr_status[7]),
+    .arr_free_valid (partition_free_valid[7]),
+    .arr_free_slot  (partition_free_slot[7]),
     .cmd_valid      (cmd_valid[7]),
     .cmd_use        (cmd_use[7]),
     .cmd_slot       (cmd_slot[7]),

@@ -24,42 +24,94 @@ module host_egress (
 );
 
   localparam int DEPTH = 8;
+  localparam int SLICES = 16;
+  localparam int ROW_SLICES = 24;
 
   typedef struct packed {
     logic          first;
     logic          last;
     logic          lost;
-    logic [62:0]   desc;
     logic [1535:0] data;
   } row_t;
 
-  row_t          incoming;
-  row_t          stored [DEPTH];
-  row_t          head_stored;
-  row_t          head;
-  row_t          current;
-  logic [3:0]    count;
-  logic [3:0]    count_next;
-  logic [2:0]    write_ptr;
-  logic [DEPTH-1:0] read_select;
-  logic          empty;
-  logic          head_valid;
-  logic          current_valid;
-  logic [1:0]    phase;
-  logic          advance;
-  logic          load_out;
-  logic          current_done;
-  logic          take;
-  logic          current_clk;
-  logic          hold_clk;
-  logic          out_clk;
-  logic [511:0]  hold;
-  logic [1023:0] beat_data;
-  logic          beat_start;
-  logic          beat_end;
-  logic [63:0]   beat_desc;
+  typedef struct packed {
+    logic          last;
+    logic [1023:0] data;
+  } upper_t;
 
-  assign incoming = {row_first, row_last, row_lost, row_desc, row_data};
+  row_t             incoming;
+  row_t             stored [DEPTH];
+  row_t             head;
+  logic [2:0]       head_flags;
+  logic [1535:0]    head_data;
+  logic [62:0]      message_desc;
+  logic [62:0]      head_desc;
+  logic [3:0]       count;
+  logic [3:0]       count_next;
+  logic [2:0]       write_ptr;
+  logic [DEPTH-1:0] read_select;
+  logic [DEPTH-1:0] read_select_next;
+  logic             empty;
+  logic [ROW_SLICES-1:0][DEPTH-1:0] slice_select;
+  logic [ROW_SLICES-1:0] slice_empty;
+  logic             head_valid;
+
+  upper_t           held;
+  logic [1:0]       phase;
+  logic [1:0]       phase_next;
+  logic [SLICES-1:0][1:0] slice_phase;
+  logic [1:0]       edge_phase;
+  logic             beat_ready;
+  logic             load;
+  logic             take;
+  logic             held_clk;
+  logic             beat_clk;
+  logic [1023:0]    beat_data;
+  logic             beat_start;
+  logic             beat_end;
+  logic [63:0]      beat_desc;
+  logic             beat_valid;
+  logic [1023:0]    next_beat_data;
+  logic             next_beat_start;
+  logic             next_beat_end;
+  logic [63:0]      next_beat_desc;
+
+  logic             ready_late;
+  logic             was_valid;
+  logic             was_offered;
+  logic             skid_full;
+  logic             out_full;
+  logic             push;
+
+  logic             out_valid;
+  logic             skid_valid;
+  logic [SLICES:0]  skid_select;
+  logic             offer;
+  logic             out_free;
+  logic             out_load;
+  logic             skid_next;
+  logic             out_clk;
+  logic             skid_clk;
+  logic [1023:0]    next_data;
+  logic [63:0]      next_desc;
+  logic             next_start;
+  logic             next_end;
+  logic [1023:0]    skid_data;
+  logic [63:0]      skid_desc;
+  logic             skid_start;
+  logic             skid_end;
+  logic             out_start;
+  logic             out_lost;
+
+  // a lost row holds only its status word, so its descriptor travels in the top bits of the row
+  assign incoming = {row_first, row_last, row_lost, row_lost ? {row_desc, row_data[1472:0]} : row_data};
+
+  // a rebuilt message has left the FIFO before the next one, 32 rows later, can enter it,
+  // so one register holds the descriptor of a rebuilt message
+  always_ff @(posedge clk) begin
+    if (row_valid && row_first && !row_lost)
+      message_desc <= row_desc;
+  end
 
   // row fifo, every row is written and the head bypasses it when empty
   for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
@@ -79,24 +131,50 @@ module host_egress (
     assign stored[entry] = value;
   end
 
-  // the read select is one-hot and the empty flag registered, so the head multiplexer is driven from flops
+  // the read select is one-hot and the empty flag registered, so the head multiplexer is driven
+  // from flops, and each 64-bit slice of the row has its own copy of both
   always_comb begin
-    head_stored = '0;
+    head_flags = empty ? {incoming.first, incoming.last, incoming.lost} : 3'b000;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (read_select[entry])
-        head_stored = head_stored | stored[entry];
+      if (!empty && read_select[entry])
+        head_flags = head_flags | {stored[entry].first, stored[entry].last, stored[entry].lost};
     end
   end
 
-  assign head = empty ? incoming : head_stored;
-  assign head_valid = !empty || row_valid;
+  for (genvar slice = 0; slice < ROW_SLICES; slice++) begin : gen_head
+    always_comb begin
+      head_data[64*slice +: 64] = slice_empty[slice] ? incoming.data[64*slice +: 64] : 64'd0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (!slice_empty[slice] && slice_select[slice][entry])
+          head_data[64*slice +: 64] = head_data[64*slice +: 64] | stored[entry].data[64*slice +: 64];
+      end
+    end
+  end
 
-  // gearbox, two rows make three beats
-  assign advance = !dma_out_valid || dma_out_ready;
-  assign load_out = current_valid && advance;
-  assign current_done = load_out && (phase != 2'd1);
-  assign take = head_valid && (!current_valid || current_done);
+  assign head = {head_flags, head_data};
+  assign head_valid = !empty || row_valid;
+  assign head_desc = empty ? row_desc : message_desc;
+
+  // gearbox, two rows make three beats: the low two thirds of a row, its top third with the low
+  // third of the next row, then the rest of that row. beats are built from the head row and the
+  // held part of the row before, and registered in the cycle in which the head row is taken
+  assign beat_ready = (phase == 2'd2) || head_valid;
+  assign load = beat_ready && (!beat_valid || push);
+  assign take = load && (phase != 2'd2);
   assign count_next = count + {3'd0, row_valid} - {3'd0, take};
+  assign read_select_next = take ? {read_select[DEPTH-2:0], read_select[DEPTH-1]} : read_select;
+
+  always_comb begin
+    phase_next = phase;
+    if (load) begin
+      if (phase == 2'd0)
+        phase_next = head.lost ? 2'd0 : 2'd1;
+      else if (phase == 2'd1)
+        phase_next = 2'd2;
+      else
+        phase_next = 2'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -104,95 +182,174 @@ module host_egress (
       empty <= 1'b1;
       write_ptr <= 3'd0;
       read_select <= {{(DEPTH-1){1'b0}}, 1'b1};
-      current_valid <= 1'b0;
+      slice_empty <= '1;
+      slice_select <= {ROW_SLICES{{{(DEPTH-1){1'b0}}, 1'b1}}};
       phase <= 2'd0;
+      slice_phase <= '0;
+      edge_phase <= 2'd0;
+      beat_valid <= 1'b0;
       row_credit <= 1'b0;
     end else begin
       count <= count_next;
       empty <= (count_next == 4'd0);
       write_ptr <= write_ptr + {2'd0, row_valid};
-      if (take)
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-      current_valid <= take || (current_valid && !current_done);
+      read_select <= read_select_next;
+      slice_empty <= {ROW_SLICES{count_next == 4'd0}};
+      slice_select <= {ROW_SLICES{read_select_next}};
+      phase <= phase_next;
+      slice_phase <= {SLICES{phase_next}};
+      edge_phase <= phase_next;
+      beat_valid <= load || (beat_valid && !push);
       row_credit <= take;
-      if (load_out) begin
-        if (phase == 2'd0)
-          phase <= current.lost ? 2'd0 : 2'd1;
-        else if (phase == 2'd1)
-          phase <= 2'd2;
-        else
-          phase <= 2'd0;
-      end
     end
   end
 
-  ecte_clock_gate u_current_gate (
+  // the top two thirds of every row taken, for the next two beats
+  ecte_clock_gate u_held_gate (
     .clk         (clk),
     .enable      (take),
     .test_enable (scan_en),
-    .gated_clk   (current_clk)
+    .gated_clk   (held_clk)
   );
 
-  always_ff @(posedge current_clk)
-    current <= head;
+  always_ff @(posedge held_clk)
+    held <= {head.last, head.data[1535:512]};
 
-  ecte_clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (load_out && (phase == 2'd0)),
-    .test_enable (scan_en),
-    .gated_clk   (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk)
-    hold <= current.data[1535:1024];
-
-  always_comb begin
-    if (phase == 2'd0)
-      beat_data = current.data[1023:0];
-    else if (phase == 2'd1)
-      beat_data = {current.data[511:0], hold};
-    else
-      beat_data = current.data[1535:512];
+  // each 64-bit slice of the beat, and the flags with the descriptor, has its own copy of the phase
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
+    always_comb begin
+      if (slice_phase[slice] == 2'd0)
+        next_beat_data[64*slice +: 64] = head.data[64*slice +: 64];
+      else if (slice_phase[slice] == 2'd2)
+        next_beat_data[64*slice +: 64] = held.data[64*slice +: 64];
+      else if (slice < SLICES / 2)
+        next_beat_data[64*slice +: 64] = held.data[512 + 64*slice +: 64];
+      else
+        next_beat_data[64*slice +: 64] = head.data[64*slice - 512 +: 64];
+    end
   end
 
-  assign beat_start = (phase == 2'd0) && current.first;
-  assign beat_end = ((phase == 2'd0) && current.lost) || ((phase == 2'd2) && current.last);
-  assign beat_desc = beat_start ? {current.lost, current.desc} : 64'd0;
+  assign next_beat_start = (edge_phase == 2'd0) && head.first;
+  assign next_beat_end = ((edge_phase == 2'd0) && head.lost) || ((edge_phase == 2'd2) && held.last);
+  assign next_beat_desc = !next_beat_start ? 64'd0 : head.lost ? {1'b1, head.data[1535:1473]} : {1'b0, head_desc};
 
-  // host port
+  ecte_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= next_beat_data;
+    beat_desc <= next_beat_desc;
+    beat_start <= next_beat_start;
+    beat_end <= next_beat_end;
+  end
+
+  // the gearbox sees the host's ready a cycle late, through a register beside the port, and
+  // rebuilds from it whether the output register and the skid hold a beat
+  always_ff @(posedge clk)
+    ready_late <= dma_out_ready;
+
+  assign skid_full = was_valid && was_offered && !ready_late;
+  assign out_full = was_offered || (was_valid && !ready_late);
+  assign push = beat_valid && !skid_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      was_valid <= 1'b0;
+      was_offered <= 1'b0;
+    end else begin
+      was_valid <= out_full;
+      was_offered <= skid_full || beat_valid;
+    end
+  end
+
+  // host port side: the output register and a one-beat skid that loads with every beat the
+  // gearbox pushes and is kept while the port stalls. the skid takes the output register's input,
+  // which is the pushed beat whenever it loads, so that it is placed beside the port registers.
+  // the valid flags and the skid selects are copied, and the port registers drive only the port
+  assign offer = skid_valid || beat_valid;
+  assign out_free = !out_valid || dma_out_ready;
+  assign out_load = out_free && offer;
+  assign skid_next = !out_free && offer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dma_out_valid <= 1'b0;
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_select <= '0;
+    end else begin
+      dma_out_valid <= out_load || !out_free;
+      out_valid <= out_load || !out_free;
+      skid_valid <= skid_next;
+      skid_select <= {(SLICES+1){skid_next}};
+    end
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_next
+    assign next_data[64*slice +: 64] = skid_select[slice] ? skid_data[64*slice +: 64] : beat_data[64*slice +: 64];
+  end
+
+  assign next_desc = skid_select[SLICES] ? skid_desc : beat_desc;
+  assign next_start = skid_select[SLICES] ? skid_start : beat_start;
+  assign next_end = skid_select[SLICES] ? skid_end : beat_end;
+
+  ecte_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= next_data;
+    skid_desc <= next_desc;
+    skid_start <= next_start;
+    skid_end <= next_end;
+  end
+
   ecte_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (load_out),
+    .enable      (out_load),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    dma_out_data <= beat_data;
-    dma_out_desc <= beat_desc;
+    dma_out_data <= next_data;
+    dma_out_desc <= next_desc;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dma_out_valid <= 1'b0;
       dma_out_start <= 1'b0;
       dma_out_end <= 1'b0;
+      out_start <= 1'b0;
+      out_lost <= 1'b0;
       event_rebuilt <= 1'b0;
       event_lost <= 1'b0;
     end else begin
-      dma_out_valid <= load_out || (dma_out_valid && !dma_out_ready);
-      if (load_out) begin
-        dma_out_start <= beat_start;
-        dma_out_end <= beat_end;
+      if (out_load) begin
+        dma_out_start <= next_start;
+        dma_out_end <= next_end;
+        out_start <= next_start;
+        out_lost <= next_desc[63];
       end
-      event_rebuilt <= dma_out_valid && dma_out_ready && dma_out_start && !dma_out_desc[63];
-      event_lost <= dma_out_valid && dma_out_ready && dma_out_start && dma_out_desc[63];
+      event_rebuilt <= out_valid && dma_out_ready && out_start && !out_lost;
+      event_lost <= out_valid && dma_out_ready && out_start && out_lost;
     end
   end
 
-  assign idle = empty && !current_valid && !dma_out_valid;
+  assign idle = empty && (phase == 2'd0) && !beat_valid && !out_valid;
 
   fifo_bound : assert property (@(posedge clk) disable iff (!rst_n) !(row_valid && (count == 4'(DEPTH)) && !take));
-  lost_alignment : assert property (@(posedge clk) disable iff (!rst_n) !(current_valid && current.lost && (phase != 2'd0)));
+  lost_alignment : assert property (@(posedge clk) disable iff (!rst_n) !(head_valid && head.lost && (phase == 2'd1)));
+  descriptor_kept : assert property (@(posedge clk) disable iff (!rst_n)
+    !(row_valid && row_first && !row_lost && !empty && head.first && !head.lost && (phase == 2'd0)));
+  skid_behind_port : assert property (@(posedge clk) disable iff (!rst_n) !(skid_valid && !out_valid));
+  late_state : assert property (@(posedge clk) disable iff (!rst_n) (skid_full == skid_valid) && (out_full == out_valid));
 
 endmodule

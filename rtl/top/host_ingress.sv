@@ -1,7 +1,6 @@
 module host_ingress (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              scan_en,
 
   input  logic              dma_in_valid,
   output logic              dma_in_ready,
@@ -26,102 +25,113 @@ module host_ingress (
   output logic              event_dma_error
 );
 
-  logic          accept;
+  // beat phases in which a group takes the low half of the beat, and in which it takes nothing
+  localparam logic [2:0][1:0] LOW_PHASE = {2'd1, 2'd2, 2'd0};
+  localparam logic [2:0][1:0] IDLE_PHASE = {2'd0, 2'd1, 2'd2};
+
+  logic          take;
+  logic [1023:0] beat_data;
+  logic [63:0]   beat_desc;
+  logic          beat_start;
+  logic          beat_end;
   logic [1:0]    beat_phase;
   logic [3:0]    beat_pair;
   logic [1:0]    write_slot;
+  logic [1:0]    phase_next;
+  logic [3:0]    pair_next;
+  logic [1:0]    slot_next;
   logic          first_beat;
   logic          last_beat;
+  logic          accept;
+  logic          first_next;
   logic [2:0]    owned;
-  logic [2:0]    owned_kept;
-  logic          room;
+  logic [2:0]    owned_next;
   logic [15:0]   sequence_number;
-  logic          beat_clk;
-  logic [1023:0] beat_data;
   logic [5:0]    write_pair;
-  logic [2:0]    write_phase;
+  logic [2:0]    write_odd;
+  logic [23:0]   low_half;
   logic [63:0]   header_desc [4];
   logic [15:0]   header_seq [4];
   logic [7:0]    header_epoch [4];
 
-  assign accept = dma_in_valid & dma_in_ready;
+  // port register, loaded in every cycle so that each port pin sees one flop
+  always_ff @(posedge clk) begin
+    beat_data <= dma_in_data;
+    beat_desc <= dma_in_desc;
+    beat_start <= dma_in_start;
+    beat_end <= dma_in_end;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      take <= 1'b0;
+    else
+      take <= accept;
+  end
+
+  // beat position, three beats to a row pair
   assign first_beat = (beat_phase == 2'd0) && (beat_pair == 4'd0);
   assign last_beat = (beat_phase == 2'd2) && (beat_pair == 4'd15);
 
-  // beat position, three beats to a row pair
+  assign phase_next = !take ? beat_phase : (beat_phase == 2'd2) ? 2'd0 : beat_phase + 2'd1;
+  assign pair_next = (take && (beat_phase == 2'd2)) ? beat_pair + 4'd1 : beat_pair;
+  assign slot_next = (take && last_beat) ? write_slot + 2'd1 : write_slot;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_phase <= 2'd0;
       beat_pair <= 4'd0;
       write_slot <= 2'd0;
-    end else if (accept) begin
-      beat_phase <= (beat_phase == 2'd2) ? 2'd0 : beat_phase + 2'd1;
-      if (beat_phase == 2'd2)
-        beat_pair <= beat_pair + 4'd1;
-      if (last_beat)
-        write_slot <= write_slot + 2'd1;
+    end else begin
+      beat_phase <= phase_next;
+      beat_pair <= pair_next;
+      write_slot <= slot_next;
     end
   end
 
   // message slots held by the ingress or the encoder
-  assign owned_kept = owned - {2'b00, message_free};
-  assign room = (owned_kept != 3'd4);
+  assign owned_next = owned - {2'b00, message_free} + {2'b00, take & first_beat};
+
+  // the next beat is beat 0 when nothing is taken at beat 0, or when beat 47 is taken. ready
+  // and take are the only flops that see the port's valid
+  assign accept = dma_in_valid & dma_in_ready;
+  assign first_next = accept ? ((phase_next == 2'd2) && (pair_next == 4'd15)) : ((phase_next == 2'd0) && (pair_next == 4'd0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owned <= 3'd0;
       dma_in_ready <= 1'b0;
     end else begin
-      owned <= owned_kept + {2'b00, accept & first_beat};
-      dma_in_ready <= accept ? (!last_beat || room) : (!first_beat || room);
+      owned <= owned_next;
+      dma_in_ready <= !first_next || (owned_next != 3'd4);
     end
   end
 
-  // beat register
-  ecte_clock_gate u_beat_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .gated_clk   (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk)
-    beat_data <= dma_in_data;
-
-  // buffer write, group 0 holds row bytes 0-63, group 1 bytes 64-127, group 2 bytes 128-191
+  // write address and data selects of the next beat, one select per SRAM next to it
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      buffer_wen <= 3'b000;
-    else if (!accept)
-      buffer_wen <= 3'b000;
-    else if (beat_phase == 2'd0)
-      buffer_wen <= 3'b011;
-    else if (beat_phase == 2'd1)
-      buffer_wen <= 3'b101;
-    else
-      buffer_wen <= 3'b110;
+    write_pair <= {slot_next, pair_next};
+    write_odd <= {phase_next == 2'd2, phase_next == 2'd2, phase_next == 2'd1};
   end
 
-  // beat phase one-hot, it picks the row of each group and the half of the beat it takes
-  always_ff @(posedge clk) begin
-    write_pair <= {write_slot, beat_pair};
-    write_phase <= {beat_phase == 2'd2, beat_phase == 2'd1, beat_phase == 2'd0};
+  for (genvar ram = 0; ram < 24; ram++) begin : gen_select
+    always_ff @(posedge clk)
+      low_half[ram] <= (phase_next == LOW_PHASE[ram / 8]);
   end
 
-  assign buffer_waddr[0] = {write_pair, write_phase[1]};
-  assign buffer_waddr[1] = {write_pair, write_phase[2]};
-  assign buffer_waddr[2] = {write_pair, write_phase[2]};
+  // group 0 holds row bytes 0-63, group 1 bytes 64-127, group 2 bytes 128-191
+  for (genvar group = 0; group < 3; group++) begin : gen_group
+    assign buffer_wen[group] = take && (beat_phase != IDLE_PHASE[group]);
+    assign buffer_waddr[group] = {write_pair, write_odd[group]};
+  end
 
-  for (genvar word = 0; word < 8; word++) begin : gen_word
-    assign buffer_wdata[word] = write_phase[0] ? beat_data[64*word +: 64] : beat_data[512 + 64*word +: 64];
-    assign buffer_wdata[8 + word] = write_phase[2] ? beat_data[64*word +: 64] : beat_data[512 + 64*word +: 64];
-    assign buffer_wdata[16 + word] = write_phase[1] ? beat_data[64*word +: 64] : beat_data[512 + 64*word +: 64];
+  for (genvar ram = 0; ram < 24; ram++) begin : gen_data
+    assign buffer_wdata[ram] = low_half[ram] ? beat_data[64*(ram%8) +: 64] : beat_data[512 + 64*(ram%8) +: 64];
   end
 
   // message header store
   always_ff @(posedge clk) begin
-    if (accept && first_beat) begin
-      header_desc[write_slot] <= dma_in_desc;
+    if (take && first_beat) begin
+      header_desc[write_slot] <= beat_desc;
       header_seq[write_slot] <= sequence_number;
       header_epoch[write_slot] <= tx_epoch;
     end
@@ -130,7 +140,7 @@ module host_ingress (
   always_ff @(posedge clk) begin
     if (!rst_n)
       sequence_number <= 16'd0;
-    else if (accept && first_beat)
+    else if (take && first_beat)
       sequence_number <= sequence_number + 16'd1;
   end
 
@@ -144,9 +154,12 @@ module host_ingress (
       message_done <= 1'b0;
       event_dma_error <= 1'b0;
     end else begin
-      message_done <= accept & last_beat;
-      event_dma_error <= accept & ((dma_in_start != first_beat) | (dma_in_end != last_beat));
+      message_done <= take & last_beat;
+      event_dma_error <= take & ((beat_start != first_beat) | (beat_end != last_beat));
     end
   end
+
+  ready_low_at_beat0 : assert property (@(posedge clk) disable iff (!rst_n) !dma_in_ready |-> ((phase_next == 2'd0) && (pair_next == 4'd0)));
+  ready_holds_room : assert property (@(posedge clk) disable iff (!rst_n) !(take && first_beat && (owned - {2'b00, message_free}) == 3'd4));
 
 endmodule
