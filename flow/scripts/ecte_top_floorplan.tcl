@@ -60,7 +60,12 @@ set strip [expr {max(12 * $row_height, ceil($strip_needed / $row_height) * $row_
 
 # rows of partitions beside the spine, head at the west end
 set die_width [expr {ceil((2 * $die_margin + $head_width + 4 * $partition_width + 3 * $channel) / $grid) * $grid}]
-set die_height [expr {ceil((2 * $die_margin + 2 * ($strip + $partition_height) + $spine_height) / $grid) * $grid}]
+set stack_height [expr {2 * ($strip + $partition_height) + $spine_height}]
+
+# the head's stripe columns of eight SRAMs must fit too; any height they add goes to the spine
+set stripe_master [$db findMaster fakeregfile_128x64]
+set stripe_height [expr {8 * double([$stripe_master getHeight]) / $dbu + 2 * $::env(MACRO_ROWS_HALO_Y)}]
+set die_height [expr {ceil((2 * $die_margin + max($stack_height, $stripe_height)) / $grid) * $grid}]
 set column_x {}
 set east [expr {$die_width - $die_margin}]
 for {set column 3} {$column >= 0} {incr column -1} {
