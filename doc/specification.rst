@@ -34,8 +34,9 @@ Receive
   The receive framer of rail r checks the frame on rail_rx_clk and writes its 32 data beats into a
   free slot of the fragment buffer (eight 128x64 SRAMs in two groups of four, 256 bits wide, eight
   1 KB slots). The arrival record (sequence number, epoch, slot, status and the 64-bit descriptor)
-  crosses to core_clk through a four-entry asynchronous FIFO and goes to the fragment-arrival
-  tracker. The tracker writes the descriptor into its 256x32 RAM on the first arrival of a message
+  crosses to core_clk through a four-entry asynchronous FIFO and reaches the fragment-arrival
+  tracker through two register slices, the same on every rail, so records of one message keep their
+  order across rails. The receive enable travels the other way through one register per spine column. The tracker writes the descriptor into its 256x32 RAM on the first arrival of a message
   and grants a decode when six fragments are in, when the message's timer expires or when a fragment
   of a newer epoch ends it. The decode control reads the erasure pattern's coefficients and sends
   one read command per row to every partition. Each partition's decode slice reads its word and
@@ -133,7 +134,7 @@ row 0 of a message with the egress empty and dma_out_ready high.
      - XOR chain stage at columns 3, 2, 1 and 0 (column 0 merges the two product sums into the
        missing lanes)
    * - 10
-     - host egress row register and gearbox
+     - host egress beat register, loaded by the gearbox straight from the row FIFO's head
    * - 11
      - dma_out beat 0
    * - 12
