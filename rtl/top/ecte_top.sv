@@ -130,6 +130,7 @@ module ecte_top (
   logic [7:0][2:0]      grant_slot;
   logic                 desc_valid;
   logic [63:0]          grant_desc;
+  logic [7:0][5:0]      rail_tx_bytes_partition;
   logic                 decode_stall;
   logic [7:0]           event_rx_good;
   logic [7:0]           event_rx_bad;
@@ -520,7 +521,7 @@ module ecte_top (
     .rail_tx_data   (rail_tx_data[255:0]),
     .rail_tx_start  (rail_tx_start[0]),
     .rail_tx_end    (rail_tx_end[0]),
-    .rail_tx_bytes  (rail_tx_bytes[5:0]),
+    .rail_tx_bytes  (rail_tx_bytes_partition[0]),
     .ctl_rail_index (3'd0),
     .ctl_rx_enable  (column_rx_enable[0]),
     .ctl_full       (partition_full[0]),
@@ -574,7 +575,7 @@ module ecte_top (
     .rail_tx_data   (rail_tx_data[511:256]),
     .rail_tx_start  (rail_tx_start[1]),
     .rail_tx_end    (rail_tx_end[1]),
-    .rail_tx_bytes  (rail_tx_bytes[11:6]),
+    .rail_tx_bytes  (rail_tx_bytes_partition[1]),
     .ctl_rail_index (3'd1),
     .ctl_rx_enable  (column_rx_enable[1]),
     .ctl_full       (partition_full[1]),
@@ -628,7 +629,7 @@ module ecte_top (
     .rail_tx_data   (rail_tx_data[767:512]),
     .rail_tx_start  (rail_tx_start[2]),
     .rail_tx_end    (rail_tx_end[2]),
-    .rail_tx_bytes  (rail_tx_bytes[17:12]),
+    .rail_tx_bytes  (rail_tx_bytes_partition[2]),
     .ctl_rail_index (3'd2),
     .ctl_rx_enable  (column_rx_enable[2]),
     .ctl_full       (partition_full[2]),
@@ -682,7 +683,7 @@ module ecte_top (
     .rail_tx_data   (rail_tx_data[1023:768]),
     .rail_tx_start  (rail_tx_start[3]),
     .rail_tx_end    (rail_tx_end[3]),
-    .rail_tx_bytes  (rail_tx_bytes[23:18]),
+    .rail_tx_bytes  (rail_tx_bytes_partition[3]),
     .ctl_rail_index (3'd3),
     .ctl_rx_enable  (column_rx_enable[3]),
     .ctl_full       (partition_full[3]),
@@ -736,7 +737,7 @@ module ecte_top (
     .rail_tx_data   (rail_tx_data[1279:1024]),
     .rail_tx_start  (rail_tx_start[4]),
     .rail_tx_end    (rail_tx_end[4]),
-    .rail_tx_bytes  (rail_tx_bytes[29:24]),
+    .rail_tx_bytes  (rail_tx_bytes_partition[4]),
     .ctl_rail_index (3'd4),
     .ctl_rx_enable  (column_rx_enable[0]),
     .ctl_full       (partition_full[4]),
@@ -790,7 +791,7 @@ module ecte_top (
     .rail_tx_data   (rail_tx_data[1535:1280]),
     .rail_tx_start  (rail_tx_start[5]),
     .rail_tx_end    (rail_tx_end[5]),
-    .rail_tx_bytes  (rail_tx_bytes[35:30]),
+    .rail_tx_bytes  (rail_tx_bytes_partition[5]),
     .ctl_rail_index (3'd5),
     .ctl_rx_enable  (column_rx_enable[1]),
     .ctl_full       (partition_full[5]),
@@ -844,7 +845,7 @@ module ecte_top (
     .rail_tx_data   (rail_tx_data[1791:1536]),
     .rail_tx_start  (rail_tx_start[6]),
     .rail_tx_end    (rail_tx_end[6]),
-    .rail_tx_bytes  (rail_tx_bytes[41:36]),
+    .rail_tx_bytes  (rail_tx_bytes_partition[6]),
     .ctl_rail_index (3'd6),
     .ctl_rx_enable  (column_rx_enable[2]),
     .ctl_full       (partition_full[6]),
@@ -898,7 +899,7 @@ module ecte_top (
     .rail_tx_data   (rail_tx_data[2047:1792]),
     .rail_tx_start  (rail_tx_start[7]),
     .rail_tx_end    (rail_tx_end[7]),
-    .rail_tx_bytes  (rail_tx_bytes[47:42]),
+    .rail_tx_bytes  (rail_tx_bytes_partition[7]),
     .ctl_rail_index (3'd7),
     .ctl_rx_enable  (column_rx_enable[3]),
     .ctl_full       (partition_full[7]),
@@ -930,12 +931,19 @@ module ecte_top (
     .enc_credit     (enc_credit[7])
   );
 
+  // a beat carries 32 or 4 bytes, so only bits 5 and 2 of each count move
+  // The other bits are tied here, where timing sees them as constants, since the partition's
+  // timing view has no arc for its own tied outputs.
+  for (genvar rail = 0; rail < 8; rail++) begin : g_tx_bytes
+    assign rail_tx_bytes[6*rail +: 6] = {rail_tx_bytes_partition[rail][5], 2'b00, rail_tx_bytes_partition[rail][2], 2'b00};
+  end
+
   // the top's own chains are stitched by the flow
   assign scan_out[1:0] = 2'b00;
 
   // ignored by the specification or not used on receive
   assign unused_signals = ^{axil_awprot, axil_arprot, axil_awaddr[1:0], axil_araddr[1:0], scan_in[1:0],
-                            grant_tslot, grant_desc[63], dec_word[7:6]};
+                            grant_tslot, grant_desc[63], dec_word[7:6], rail_tx_bytes_partition};
 
   // a grant that finds the decode and the egress empty puts beat 0 on the host port at edge 11
   // and beat 1 at edge 12, which bounds the first rebuilt word to 12 cycles. the delays are
