@@ -52,6 +52,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# a beat carries 32 bytes or, on the trailer, 4, so these bits of the byte count never move
+[[allow]]
+what = "constant_output"
+names = ["rail_tx_bytes[0]", "rail_tx_bytes[1]", "rail_tx_bytes[3]", "rail_tx_bytes[4]"]
+reason = "a rail beat carries 32 bytes or 4 on the trailer, so bits 0, 1, 3 and 4 of the byte count are always zero"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]

@@ -28,6 +28,12 @@ modes = ["func"]
 input_ns = [0.0, 0.071]
 output_ns = [0.0, 0.071]
 
+# a beat carries 32 bytes or, on the trailer, 4, so these bits of each rail's byte count never move
+[[allow]]
+what = "constant_output"
+names = ["rail_tx_bytes[0]", "rail_tx_bytes[1]", "rail_tx_bytes[3]", "rail_tx_bytes[4]", "rail_tx_bytes[6]", "rail_tx_bytes[7]", "rail_tx_bytes[9]", "rail_tx_bytes[10]", "rail_tx_bytes[12]", "rail_tx_bytes[13]", "rail_tx_bytes[15]", "rail_tx_bytes[16]", "rail_tx_bytes[18]", "rail_tx_bytes[19]", "rail_tx_bytes[21]", "rail_tx_bytes[22]", "rail_tx_bytes[24]", "rail_tx_bytes[25]", "rail_tx_bytes[27]", "rail_tx_bytes[28]", "rail_tx_bytes[30]", "rail_tx_bytes[31]", "rail_tx_bytes[33]", "rail_tx_bytes[34]", "rail_tx_bytes[36]", "rail_tx_bytes[37]", "rail_tx_bytes[39]", "rail_tx_bytes[40]", "rail_tx_bytes[42]", "rail_tx_bytes[43]", "rail_tx_bytes[45]", "rail_tx_bytes[46]"]
+reason = "a rail beat carries 32 bytes or 4 on the trailer, so bits 0, 1, 3 and 4 of every byte count are always zero"
+
 [[macro]]
 name = "ecte_rail"
 lef = "$rail/abstract/final/ecte_rail.lef"
