@@ -7,10 +7,11 @@ the first reading. R14 to R19 come from a second reading of the corrected plan, 
 them held. The plan was changed as given in the fix column, and the Specification and the Interface
 document state the result.
 
-None of the covering runs has been run yet. The testbench runs are named by their plusarg. make
-model runs the Murphi models of the tracker's message rules and of its one-cycle pipeline. The
-reference model's self-test, which gives the expected coefficients and beats for these runs, has
-been run and passes.
+The testbench runs are named by their plusarg. All eleven passed at commit 1691fa7, in the
+simulator's four-state runs and in the two-state build that the sign-off command uses. make model
+runs the Murphi models of the tracker's message rules and of its one-cycle pipeline, which pass
+and which still give each earlier rule's counterexample. The layout rows name the run record that
+covers them.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,7 @@ been run and passes.
        row only with a credit. The top's estimate rises to about 53,000 cells.
      - test=backpressure (dma_out_ready at 50% and low for 1 to 200 cycles, two-loss traffic, every
        beat against the model), and test=workload (drain figure)
-     - planned
+     - passes
    * - R2
      - At C = 16 with d4 and d5 lost, beat 1 needs the first two words of row 1 and leaves at edge
        14. At C = 8 it leaves at edge 18.
@@ -41,7 +42,7 @@ been run and passes.
        excluded. Only C = 32 is implemented.
      - RTL assertion of the 12-cycle bound, and test=patterns (grant to first rebuilt word with d4
        and d5 lost)
-     - planned
+     - passes
    * - R3
      - The transmit buffer held only data rows and the receive side stored only data beats, so the
        header's sequence number and descriptor had no source and dma_out_desc was undefined.
@@ -51,7 +52,7 @@ been run and passes.
        at the first arrival and reads at the grant.
      - test=transmit (every rail's header beat), and test=workload (every dma_out_desc), with a
        distinct descriptor and sequence number per message
-     - planned
+     - passes
    * - R4
      - After core reset the coefficient RAMs hold unknown values, and a frame offered at once is
        rebuilt from them with good status. Rewriting a 128-bit entry by four writes can also meet a
@@ -62,7 +63,7 @@ been run and passes.
        active bank is specified, and a message reads its entry once, at its grant.
      - four-state reset simulation with a frame offered in the first cycle after core reset, and
        test=axil (inactive bank rewritten during traffic and switched, against the model)
-     - planned
+     - passes
    * - R5
      - A rail receive reset with records queued moved the FIFO write pointer back, so the core read
        ghost records, slots were reused or lost, and after eight resets no slot was left. A core
@@ -71,20 +72,20 @@ been run and passes.
      - Crossing state (pointers, slot toggles, credits) on core_rst_n only, on both sides. A rail
        reset resets only its framer, which keeps its slot. Every handshake flop is low from the
        first edge of any reset behind its port (synchronously cleared since R17).
-     - test=resets (each reset alone at every rail cycle of a frame and of an arrival push with
+     - test=rx_reset, test=tx_reset and test=core_reset (each reset alone at every rail cycle of a frame and of an arrival push with
        records queued, 100 times: no ghost record, no slot written twice, all eight slots usable, no
        beat taken in reset)
-     - planned
+     - passes
    * - R6
      - Transmit reset of rail 5 at beat 12 of message M, released at row 19 of M+6: the framer sent
        rows of M+6 followed by stale rows of M under a valid CRC, and the far end used them.
      - serious
      - Transmit pointers and credits on core_rst_n only. The transmit reset resets the framer, whole
        fragments are discarded during it, and the header is written with row 0 (see R16).
-     - test=resets (transmit reset at each beat, released at each row of a later message, a
+     - test=rx_reset, test=tx_reset and test=core_reset (transmit reset at each beat, released at each row of a later message, a
        reference receiver checks that every frame is one whole fragment of the message its header
        names)
-     - planned
+     - passes
    * - R7
      - A rail receive reset 30 ps before a rail clock edge during a write to slot 5 clears the write
        enable and address flops at different times inside the SRAM's 50 ps window, and a complete
@@ -92,26 +93,27 @@ been run and passes.
      - serious
      - Synchronous reset everywhere but in synchronizers. Flops that drive SRAM address, data and
        mask have no reset, and the enables are forced low in reset.
-     - floorplan check (every asynchronously cleared flop is a synchronizer flop), and test=resets
+     - floorplan check (every asynchronously cleared flop is a synchronizer flop), and test=rx_reset, test=tx_reset and test=core_reset
        (reset at every cycle of a write)
-     - planned
+     - passes
    * - R8
      - A MAC whose link is down holds rail_tx_ready[6] low without a reset. Partition 6's buffer
        fills, the encoder waits for its credit and all eight rails stop.
      - minor
      - Per-rail transmit disable. The encoder skips the rail from the next message (see R15).
-     - test=faults (rail_tx_ready[6] low for 10 us with the disable set: the other rails keep
-       sending and the far end rebuilds every message)
-     - planned
+     - test=transmit (rail_tx_ready[6] low for about 1.3 us with the disable set, shorter than the
+       case's 10 us to keep the run short: the other rails keep sending and the far end rebuilds
+       every message)
+     - passes
    * - R9
      - 30,000 cells of 0.115 to 0.14 um² (3,450 to 4,260 um²) leave a 125 x 95 um partition 40 to
        49% utilized against 62%, and the die width did not add up.
      - serious
      - Outline from the trial synthesis: cell area over 0.62 plus the SRAM band with its halos and
        pin channels, with the derivation in the Specification (section Floorplan). Channels 10 um.
-     - trial synthesis and placement of ecte_rail, and the floorplan check (cell area over the rows
-       outside the SRAM band)
-     - planned
+     - trial synthesis and placement of ecte_rail, and the floorplan check (cell area over the core
+       less the SRAMs)
+     - 63.0% of the core less the SRAMs after placement and 66.7% routed (run records First placement of both levels and Partition through routing)
    * - R10
      - The kit's SRAM Liberty counts 1.345 pJ per clock edge (about 3.8 mW per clock pin of a 128x64
        on core_clk), and the sign-off command adds the specified SRAM power on top, so the IR counts
@@ -121,7 +123,7 @@ been run and passes.
        mW.
      - sign-off power and ir checks of both levels, with the power of each SRAM read from the
        instance list
-     - planned
+     - partition done, IR 0.71% (run record Partition through routing); top not run
    * - R11
      - A partition's core-domain logic lies in the band without M6 and was fed from M5 only: 3 to 5
        mW over 125 x 31 um drop 4.6 to 7.7 mV, above the partition's share.
@@ -129,7 +131,7 @@ been run and passes.
      - M6 straps through the band at a wider pitch. IR shared as 0.8% in a partition and 1.2% at the
        top.
      - ir check of ecte_rail on the workload's activity, with the drop read over the band
-     - planned
+     - open: the partition's whole drop is 0.71%, the drop over the band was not read apart
    * - R12
      - With the router's derating of a quarter, M4 and M6 give 27 tracks per um, not 30, and the
        band 742 tracks, so an 85 um spine serves 3,066 tracks for 3,600 signals before its own
@@ -139,7 +141,7 @@ been run and passes.
        Specification, section Floorplan), the split between band and spine set from the congestion
        map.
      - global route of ecte_top, with the overflow read at the head's east edge
-     - planned
+     - open: the top is not routed
    * - R13
      - The tracker's loop is about 760 ps at SS in RVT against 709 ps, and an offset cannot help a
        loop that starts and ends on the same registers.
@@ -147,18 +149,18 @@ been run and passes.
      - Slot state and grant in separate registers so the grant registers can take an offset, arrival
        records registered beside the tracker, LVT base with SLVT on the loop within 25%.
      - placed timing of the tracker at SS in the trial run of ecte_top
-     - planned
+     - open: the placed top misses in the tracker loop by about 180 ps
    * - R14
      - After a sender's core reset its sequence numbers restart at 0. A receiver slot that holds
        five fragments of the old message 0 takes one fragment of the new message 0 and rebuilds a
        mix with good status.
      - serious
-     - Sender epoch in the header (CTRL.tx_epoch, changed by software after each core reset). The
-       tracker matches epoch and sequence number, and a partial message of another epoch ends as
-       lost.
+     - Sender epoch in the header (CTRL.tx_epoch, advanced by 1 to 127 by software after each core
+       reset). The tracker orders (epoch, sequence number) in serial-number order; a fragment of a
+       newer epoch ends the slot's partial message, one of an older epoch is discarded.
      - test=review (sender core reset in mid-traffic with a new epoch), test=protocol (older
        epoch's fragments after the new epoch's message), and make model
-     - planned
+     - passes
    * - R15
      - A stalled transmit rail whose buffer filled in the middle of a message kept the other rails
        stopped after its disable was set, because the encoder waited for that rail's credit and the
@@ -166,8 +168,8 @@ been run and passes.
      - serious
      - A message starts only when every enabled rail has room for a whole fragment, and a disabled
        rail is skipped from the next message boundary, so the encoder never stops within a message.
-     - test=faults (rail stalled in mid-message, disable set, the other rails continue)
-     - planned
+     - test=transmit (rail stalled in mid-message, disable set, the other rails continue)
+     - passes
    * - R16
      - A transmit reset could move the read pointer to the next fragment boundary past the write
        pointer, and the framer then sent a frame that mixed two messages.
@@ -175,16 +177,16 @@ been run and passes.
      - The framer starts only whole written fragments. During a rail reset, and after it up to the
        next fragment boundary, whole fragments are discarded. The pointer logic runs on the core
        reset.
-     - test=resets and test=transmit (reference receiver on every rail)
-     - planned
+     - test=rx_reset, test=tx_reset, test=core_reset and test=transmit (reference receiver on every rail)
+     - passes
    * - R17
      - Handshake flops cleared asynchronously by a reset could change inside the setup window of
        live logic behind them, such as the crossing state that a rail reset does not reset.
      - serious
      - Handshake flops are cleared synchronously, together with their domain's logic, from the
        synchronized reset. Only synchronizer flops are cleared asynchronously.
-     - floorplan check (asynchronously cleared flops), and test=resets
-     - planned
+     - floorplan check (asynchronously cleared flops), and test=rx_reset, test=tx_reset and test=core_reset
+     - passes
    * - R18
      - The plan had no rule for fragments that arrive after the grant, so the two last fragments of
        every message would allocate their slot again as a new message that later times out.
@@ -193,17 +195,19 @@ been run and passes.
        fragments of that message are discarded and counted in FRAG_DISCARD.
      - test=review (late and duplicate fragments), test=protocol (fragments after their message's
        grant, and of an older epoch), and make model
-     - planned
+     - passes
    * - R19
      - Message timers ran while the block itself held messages back, so intact messages were
        returned lost.
      - serious
-     - Timers pause while a granted message waits, while the egress has no credit and while a rail
-       has all eight buffer slots held.
+     - Timers pause while a granted message waits and while the egress has no credit. For a rail
+       that is blocked (all eight buffer slots held, or its arrival waiting in the tracker) a slot's
+       timer pauses only if that rail has neither arrived in the slot nor delivered this message or
+       a newer one, which the models showed is needed to avoid a deadlock with dead rails.
      - test=backpressure (short TIMEOUT with dma_out_ready held low: no intact message returned
        lost), test=protocol (fragment refused by a full rail or queued behind a waiting arrival),
        and make model
-     - planned
+     - passes
 
 Two weaknesses found later by reasoning have no fix. They are stated in the Specification, section
 Known limitations.
@@ -218,15 +222,15 @@ Known limitations.
      - reason for no fix
      - status
    * - W1
-     - A fragment that its rail delivers 16 or more messages late finds its slot holding a newer
-       message of the same epoch, waits, is then taken as a new message and is returned lost, so the
-       host sees a lost message for a sequence number it already received.
+     - A message whose first fragment reaches its tracker slot after a newer message of the same
+       slot is discarded without a report, so every message is reported exactly once only while the
+       rails' skew stays under 16 messages (about 700 ns at line rate).
      - minor
      - one last finished record per slot, because a longer history costs flops in the one-cycle loop
      - open
    * - W2
-     - A fragment of the previous epoch that arrives after a sender's core reset ends a partial
-       message of the new epoch in the same slot, which is then returned lost.
+     - After a sender's core reset, a single fragment of the old epoch still in flight can end a
+       partial message of its slot as above, so that message is not reported.
      - minor
-     - epochs have no order, so the tracker cannot tell the older one
+     - the same single record per slot
      - open
