@@ -230,6 +230,29 @@ module ecte_tb;
     always @(posedge rail_rx_clk[r])
       if (armed && rail_rx_ready[r] === 1'b1 && !rx_enable_model && $realtime > rx_disable_ns + 16.0)
         fail($sformatf("rail_rx_ready[%0d] high while receive is disabled", r), $realtime);
+
+    // ready held within a frame
+    // the framer keeps its slot and record entry from the first beat to the end beat, so only a reset
+    // or rx_enable may lower ready in between. a frame that saw rx_enable low is not checked further.
+    bit in_frame = 0;
+    bit enable_dropped = 0;
+
+    always @(posedge rail_rx_clk[r]) begin
+      if (!rail_rx_rst_n[r] || !core_rst_n) begin
+        in_frame = 0;
+        enable_dropped = 0;
+      end else begin
+        if (!rx_enable_model)
+          enable_dropped = 1;
+        if (armed && in_frame && !enable_dropped && rail_rx_ready[r] === 1'b0)
+          fail($sformatf("rail_rx_ready[%0d] low within a frame", r), $realtime);
+        if (rail_rx_valid[r] === 1'b1 && rail_rx_ready[r] === 1'b1) begin
+          in_frame = (rail_rx_end[r] !== 1'b1);
+          if (!in_frame)
+            enable_dropped = 0;
+        end
+      end
+    end
   end
 
   // host agents
@@ -1104,6 +1127,7 @@ module ecte_tb;
     ecte_message second;
     ecte_message held;
     ecte_message waiting;
+    ecte_message partial [3];
     int lost_before;
     int late_cycles;
     start_up();
@@ -1195,6 +1219,48 @@ module ecte_tb;
                      timeout_value), $realtime);
     wait_core(1000);
     wait_drain();
+    check_counters();
+
+    // the record that waits for its tracker slot and the next two fill the tracker's arrival register
+    // and both register slices, so later records wait in the partition's record register with
+    // arr_ready low, next to FIFO entries of a new epoch. every queued message has exactly six
+    // fragments, so a record field that changes while it waits loses a message.
+    phase("records of two epochs queued in every partition behind an arrival that waits for its tracker slot");
+    held = next_rx_message();
+    send_rx(held, 8'h1f, 0);
+    waiting = make_message(held.seq + 16, rx_epoch);
+    send_rx(waiting, 8'h3f, 0);
+    rx_seq = held.seq + 17;
+    for (int i = 0; i < 3; i++)
+      send_rx(next_rx_message(), 8'h3f, 0);
+    rx_epoch = rx_epoch + 8'h02;
+    rx_seq = 0;
+    for (int i = 0; i < 2; i++)
+      send_rx(next_rx_message(), 8'h3f, 0);
+    wait_drain();
+    if (scoreboard.find(held).lost_outputs != 1)
+      fail("message with five fragments not reported lost", $realtime);
+    check_counters();
+
+    // three partial messages hold slots 0 to 2 of rails 0-4, so the duplicate is discarded from slot 3
+    phase("a duplicate discarded from buffer slot 3 of rails 0-4");
+    set_timeout(2000);
+    for (int i = 0; i < 3; i++) begin
+      partial[i] = next_rx_message();
+      send_rx(partial[i], 8'h1f, 0);
+    end
+    send_rx(partial[2], 8'h1f, 0);
+    wait_rx_idle();
+    for (int i = 0; i < 3; i++)
+      send_frame(partial[i], 5);
+    wait_drain();
+    check_counters();
+
+    // bubbles put the frame in each rail's last free slot under the check of ready within a frame
+    phase("every buffer slot free after the discards, eight frames a rail with 20% bubbles");
+    rx_bubble_percent = 20;
+    check_slots_free();
+    rx_bubble_percent = 0;
     check_counters();
   endtask
 
