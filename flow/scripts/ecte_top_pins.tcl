@@ -37,6 +37,23 @@ for {set rail 0} {$rail < 8} {incr rail} {
   place_edge_pins $scan [expr {$rail < 4 ? "top" : "bottom"}] [expr {$x0 - 4.0}] [expr {$x0 - 1.0}] {M3 M5}
 }
 
+# tied byte-count bits have no net to follow: over the partition pin of the same bit
+for {set index 0} {$index < 48} {incr index} {
+  set bterm [$block findBTerm "rail_tx_bytes\[$index\]"]
+  if {$bterm eq "NULL" || [lindex [$bterm getFirstPinLocation] 0]} {
+    continue
+  }
+  set rail [expr {$index / 6}]
+  set inst [$block findInst u_rail$rail]
+  set iterm [$inst findITerm "rail_tx_bytes\[[expr {$index % 6}]\]"]
+  set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+  set x [expr {[block_property ecte_column_x[expr {$rail % 4}]] + double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {$rail < 4 ? $die_height : 0.0}]
+  place_pin -pin_name [$bterm getName] -layer [[$box getTechLayer] getName] -location [list $x $y] \
+    -force_to_die_boundary
+  incr placed
+}
+
 # host, control, clock, reset and the top's own scan ports on the west edge; each stream's handshake
 # lies in the middle of its data bits, which shortens the spread of its fan-out
 proc around_middle {bits middle} {
