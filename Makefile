@@ -30,7 +30,7 @@ ecte_top_FLOORPLAN_SCRIPTS = flow/scripts/ecte_top_floorplan.tcl flow/scripts/ec
   flow/scripts/ecte_top_macros.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_cells.tcl flow/scripts/pin_rows.tcl \
   flow/scripts/ecte_top_rc.tcl
 ecte_top_PDN_SCRIPTS = flow/scripts/ecte_top_pdn.tcl
-ecte_top_PLACE_SCRIPTS = flow/scripts/pipeline_spread.tcl flow/scripts/ecte_top_global_place.tcl \
+ecte_top_PLACE_SCRIPTS = flow/scripts/pipeline_spread.tcl flow/scripts/ecte_top_clusters.tcl flow/scripts/ecte_top_global_place.tcl \
   flow/scripts/scan_stitch.tcl
 ecte_top_PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef \

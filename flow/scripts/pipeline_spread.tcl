@@ -1,12 +1,12 @@
 # Registers at the top's ports, and registers that only pass a word on, are pinned before placement.
-# A register that takes a port straight, or drives one, sits beside that port, since the port's budget
-# leaves it less than half the cycle. A chain of registers that only copy
+# A register that takes a port, straight or through an enable multiplexer, or drives one, sits beside that
+# port, since the port's budget leaves it less than half the cycle. A chain of registers that only copy
 # each other lies between fixed pins far apart, such as an SRAM output and a partition pin across the spine.
 # Wire length alone does not care where along the way they stand, and the placer bunches them at one end,
 # so they are pinned at even steps between the two ends. The step after an SRAM is half as long, since the
 # SRAM's read takes a third of the cycle.
 # the flow sources this inside a procedure, and the procedures below share these
-global core dbu inward
+global core dbu inward partition_boxes sram_boxes
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -100,6 +100,35 @@ proc pin_location {object} {
   return [expr {$found ? [list $x $y] : ""}]
 }
 
+# input ports that reach a net through at most two cells, such as an enable or select multiplexer
+proc ports_behind {net} {
+  set ports {}
+  set nets [list $net]
+  for {set level 0} {$level < 3 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && $bterm ni $ports} {
+          lappend ports $bterm
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || [is_register $inst] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $ports
+}
+
 # port registers, beside the port that they take or drive
 set at_ports 0
 foreach inst [$block getInsts] {
@@ -110,6 +139,14 @@ foreach inst [$block getInsts] {
   set source [driver_through_buffers [[$inst findITerm D] getNet]]
   if {$source ne "" && [string match *dbBTerm* $source]} {
     set place [pin_location $source]
+  }
+  if {$place eq ""} {
+    set ports [ports_behind [[$inst findITerm D] getNet]]
+    if {[llength $ports] >= 1 && [llength $ports] <= 4} {
+      set xs [lmap port $ports {lindex [pin_location $port] 0}]
+      set ys [lmap port $ports {lindex [pin_location $port] 1}]
+      set place [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
   }
   set output [$inst findITerm QN]
   if {$place eq "" && [$output getNet] ne "NULL"} {
@@ -185,6 +222,9 @@ proc fixed_anchor {start forward} {
     [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys] / $dbu}] $sram]
 }
 
+# the top's own blocks where the floorplan puts them, before the chains that end at them
+source $::env(FLOW_SCRIPTS)/ecte_top_clusters.tcl
+
 # links from a register to the one unpinned register that copies it
 set previous [dict create]
 set next [dict create]
@@ -199,6 +239,55 @@ foreach inst [$block getInsts] {
     dict set previous $inst [$source getInst]
   }
 }
+
+# A chain whose straight line crosses an SRAM is left to the placer, such as the egress row FIFO between the
+# spine and the port registers, which would land in the stripe buffer's pin channels. A register that would
+# land on a partition moves to the nearest point clear of it, and its chain is left free if that is far.
+set sram_boxes {}
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set corners [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    if {[is_sram $inst]} {
+      lappend sram_boxes $corners
+    } else {
+      lappend partition_boxes $corners
+    }
+  }
+}
+
+proc inside {boxes x y margin} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc clear_point {x y} {
+  global partition_boxes sram_boxes
+  set box [inside $partition_boxes $x $y 1.0]
+  if {$box eq ""} {
+    return [list $x $y]
+  }
+  lassign $box x0 y0 x1 y1
+  set best ""
+  foreach candidate [list [list [expr {$x0 - 2.0}] $y] [list [expr {$x1 + 2.0}] $y] \
+      [list $x [expr {$y0 - 2.0}]] [list $x [expr {$y1 + 2.0}]]] {
+    lassign $candidate cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance <= 30.0 && [inside $partition_boxes $cx $cy 1.0] eq "" && [inside $sram_boxes $cx $cy 1.0] eq "" \
+        && ($best eq "" || $distance < [lindex $best 2])} {
+      set best [list $cx $cy $distance]
+    }
+  }
+  return [lrange $best 0 1]
+}
+set over_macros 0
 
 # chains: each starts at an unpinned register that is not the only copy of another
 set pinned 0
@@ -230,14 +319,32 @@ foreach inst [$block getInsts] {
     continue
   }
   set first_step [expr {$after_sram ? 0.5 : 1.0}]
+  set crosses 0
+  for {set sample 1} {$sample < 20} {incr sample} {
+    if {[inside $sram_boxes [expr {$x0 + ($x1 - $x0) * $sample / 20.0}] [expr {$y0 + ($y1 - $y0) * $sample / 20.0}] -2.0] ne ""} {
+      set crosses 1
+    }
+  }
   set steps [expr {[llength $chain] + $first_step}]
-  set index 0
-  foreach register $chain {
+  set points {}
+  for {set index 0} {$index < [llength $chain] && !$crosses} {incr index} {
     set share [expr {($index + $first_step) / $steps}]
-    pin $register [expr {round(($x0 + ($x1 - $x0) * $share) * $dbu)}] [expr {round(($y0 + ($y1 - $y0) * $share) * $dbu)}]
-    incr index
+    set point [clear_point [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+    if {$point eq ""} {
+      set crosses 1
+    }
+    lappend points $point
+  }
+  if {$crosses} {
+    incr over_macros
+    continue
+  }
+  foreach register $chain point $points {
+    lassign $point x y
+    pin $register [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     incr pinned
   }
   incr chains
 }
-puts "pipeline spread: $at_ports port registers beside their ports, $pinned registers of $chains chains between them"
+puts "pipeline spread: $at_ports port registers beside their ports, $pinned registers of $chains chains between them,\
+  $over_macros chains across SRAMs or deep in partitions left to the placer"

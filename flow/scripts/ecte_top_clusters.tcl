@@ -1,0 +1,131 @@
+# Registers of the top's own blocks are pinned where the floorplan puts those blocks, before global
+# placement, because wire length alone draws them towards the middle of the spine. Regions are not used,
+# because the placer's repair buffers join no region and are pushed out of it.
+global core dbu
+set block [ord::get_db_block]
+
+proc property_value {name} {
+  return [[odb::dbDoubleProperty_find [ord::get_db_block] $name] getValue]
+}
+
+proc registers_matching {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_register $inst] && [$inst getPlacementStatus] ne "FIRM" && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# registers in the given order, column by column from west to east, up each column, over a rectangle
+proc pin_in_rectangle {registers x0 y0 x1 y1} {
+  global dbu
+  set count [llength $registers]
+  if {$count == 0} {
+    return 0
+  }
+  set pitch [expr {sqrt(($x1 - $x0) * ($y1 - $y0) / $count)}]
+  set rows [expr {max(1, int(($y1 - $y0) / $pitch))}]
+  set columns [expr {int(ceil(double($count) / $rows))}]
+  set column_pitch [expr {$columns > 1 ? ($x1 - $x0) / ($columns - 1) : 0.0}]
+  set row_pitch [expr {($y1 - $y0) / $rows}]
+  set index 0
+  foreach register $registers {
+    set column [expr {$index / $rows}]
+    set row [expr {$index % $rows}]
+    pin $register [expr {round(($x0 + $column * $column_pitch) * $dbu)}] [expr {round(($y0 + $row * $row_pitch) * $dbu)}]
+    incr index
+  }
+  return $count
+}
+
+set spine_y0 [property_value ecte_spine_y0]
+set spine_y1 [property_value ecte_spine_y1]
+set partition_width [expr {double([[[$block findInst u_rail0] getMaster] getWidth]) / $dbu}]
+set register_area 0.30
+
+# east end: tracker, arrival records at the tracker, coefficient tables and decode control
+set east_x [expr {double([$core xMax]) / $dbu}]
+foreach inst [$block getInsts] {
+  if {[is_sram $inst] && [[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    set east_x [expr {min($east_x, double([[$inst getBBox] xMin]) / $dbu)}]
+  }
+}
+# The tracker's own registers are left free, because rows of pinned registers stretch its one-cycle loop.
+# Its arrival slices, descriptor interface and decode control, pinned here, draw it to the east end.
+set east_end [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [registers_matching {^(u_tracker\.u_desc\.|u_coef_table\.|gen_arrival\\?\[\d\\?\]\.gen_hop\\?\[1\\?\]\.|u_decode_ctrl\.(?!gen_rail))}]]
+set east_height [expr {$spine_y1 - $spine_y0 - 8.0}]
+set east_width [expr {[llength $east_end] * $register_area / 0.25 / $east_height}]
+set east_pinned [pin_in_rectangle $east_end [expr {$east_x - 3.0 - $east_width}] [expr {$spine_y0 + 4.0}] \
+  [expr {$east_x - 3.0}] [expr {$spine_y1 - 4.0}]]
+
+# reset synchronizers midway between the stripe buffer and the east end, since each reset reaches both
+# ends of the die in one cycle
+set stripe_x [expr {double([$core xMin]) / $dbu + 70.0}]
+set reset_x [expr {($stripe_x + $east_x - 3.0 - $east_width / 2) / 2}]
+set reset_y [expr {($spine_y0 + $spine_y1) / 2}]
+foreach register [registers_matching {^u_clock_reset\.u_(core|cfg)_reset\.}] {
+  pin $register [expr {round($reset_x * $dbu)}] [expr {round($reset_y * $dbu)}]
+}
+
+# the timeout's core_clk register is a stage on its way east to the tracker's timers
+set timeout [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [registers_matching {^u_csr\.timeout\\?\[}]]
+pin_in_rectangle $timeout [expr {$reset_x - 5.0}] [expr {$reset_y + 10.0}] [expr {$reset_x + 5.0}] [expr {$reset_y + 20.0}]
+
+# spine stages: stage k at column k, ordered along the column by the partition pins that they read
+set stage_pinned 0
+for {set stage 0} {$stage < 4} {incr stage} {
+  if {$stage == 0} {
+    set pattern {^u_spine_reduce\.(row_|job0|sum_[ab]0|word\d_at0)}
+  } else {
+    set pattern "^u_spine_reduce\\.(job$stage|sum_\[ab\]$stage|word\\d_at$stage)"
+  }
+  set keyed {}
+  set column_x0 [property_value ecte_column_x$stage]
+  foreach register [registers_matching $pattern] {
+    set anchor [fixed_anchor [[$register findITerm D] getNet] 0]
+    set key [expr {$anchor eq "" ? $column_x0 + $partition_width / 2 : [lindex $anchor 0]}]
+    lappend keyed [list $key [$register getName] $register]
+  }
+  set ordered [lmap item [lsort -real -index 0 [lsort -dictionary -index 1 $keyed]] {lindex $item 2}]
+  set column_x1 [expr {min($column_x0 + $partition_width, $east_x - 3.0 - $east_width) - 4.0}]
+  set band [expr {min($spine_y1 - $spine_y0 - 8.0, [llength $ordered] * $register_area / 0.20 / ($column_x1 - $column_x0 - 4.0))}]
+  set middle [expr {($spine_y0 + $spine_y1) / 2}]
+  incr stage_pinned [pin_in_rectangle $ordered [expr {$column_x0 + 4.0}] [expr {$middle - $band / 2}] \
+    $column_x1 [expr {$middle + $band / 2}]]
+}
+
+# egress port side: the skid, the gearbox beat and their controls in rows east of the port registers,
+# level with the port bits that they feed
+proc pin_beside_loads {registers offset} {
+  global core dbu
+  set count 0
+  foreach register $registers {
+    set output [$register findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    set anchor [fixed_anchor [$output getNet] 1]
+    if {$anchor eq ""} {
+      continue
+    }
+    lassign $anchor x y
+    pin $register [expr {[$core xMin] + round($offset * $dbu)}] [expr {round($y * $dbu)}]
+    incr count
+  }
+  return $count
+}
+set egress_pinned 0
+foreach {pattern offset} {
+  {^u_host_egress\.(skid_data|skid_desc|skid_start|skid_end)} 7.0
+  {^u_host_egress\.(skid_select|skid_valid|out_valid|out_start|out_lost|ready_late|was_valid|was_offered)} 10.0
+  {^u_host_egress\.(beat_data|beat_desc|beat_start|beat_end)} 14.0
+} {
+  incr egress_pinned [pin_beside_loads [registers_matching $pattern] $offset]
+}
+
+puts "clusters: $east_pinned registers at the east end ([format %.1f $east_width] um wide), $stage_pinned spine stage\
+  registers at their columns, $egress_pinned egress registers beside the dma_out ports"
