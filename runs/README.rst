@@ -98,6 +98,39 @@ and decap.
      - 0
      - 3,196
      - this table
+   * - whole sign-off run
+     - 45bd19a
+     - ecte_rail
+     - sign-off
+     - +112.3
+     - 0
+     - +4.7
+     - n/a
+     - 0
+     - 3,182
+     - README (targets and results)
+   * - RTL timing fixes
+     - cf9eb5e
+     - ecte_top
+     - placement
+     - -209.7
+     - -8,888
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Top placement timing
+   * - placement clusters
+     - ea00f7e
+     - ecte_top
+     - placement
+     - -113.7 (cfg_clk), -85.3 (core_clk)
+     - -1,458
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Top placement timing
 
 The layout pictures in ``pictures/`` are made by the flow's picture rule
 (``make runs/pictures/LEVEL_STAGE.png``) from the DEF of that stage; they are generated files.
