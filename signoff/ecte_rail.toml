@@ -79,16 +79,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched by location after placement"
 
-# The resets, asserted at once, hold the SRAM enables and the clock-gate enables of the registers they clear
-# through the synchronized resets. SRAM address and data pins have no reset, so a write cut short by a reset
-# touches only the row being written, and the reset lasts long enough for the gated registers to clear.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "rail_rx_rst_n", "rail_tx_rst_n"]
-to = ["*.u_ram.u_ram.wen_in", "*.u_ram.u_ram.ren_in", "*.u_icg.ENA"]
-modes = ["func"]
-reason = "synchronized resets force SRAM and clock-gate enables, which hold no state"
-
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rail_rx_rst_n", "rail_tx_rst_n"]
