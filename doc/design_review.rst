@@ -7,8 +7,8 @@ the first reading. R14 to R19 come from a second reading of the corrected plan, 
 them held. The plan was changed as given in the fix column, and the Specification and the Interface
 document state the result.
 
-The testbench runs are named by their plusarg. All eleven passed at commit 1691fa7, in the
-simulator's four-state runs and in the two-state build that the sign-off command uses. make model
+The testbench runs are named by their plusarg. All eleven passed in the sign-off command's
+bench check at commit 8d529f4, at both levels, and in the simulator's four-state runs. make model
 runs the Murphi models of the tracker's message rules and of its one-cycle pipeline, which pass
 and which still give each earlier rule's counterexample. The layout rows name the run record that
 covers them.
