@@ -6,3 +6,6 @@ checks_scan_sim = timeout $(CHECKS_TIMEOUT) poppy sim -f $(1) --top scan_shift_b
 
 # laypnr's repair_timing -hold names each buffer that it inserts hold<N> (seen on a copy of the placed partition)
 HOLD_BUFFER_NAMES = hold*
+
+# clock latency and flat timing of the routed levels, both netlists and their parasitics (read_spef -path)
+CHECKS_TIMER = $(PNR_EXE)
