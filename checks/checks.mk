@@ -155,3 +155,190 @@ check-faults: $(CHECK_CELL_MODELS)
 	done; \
 	echo "CHECK FAULTS $$(test $$failed -eq 0 && echo PASS || echo FAIL): $(words $(CHECK_CASES)) cases"; \
 	exit $$failed
+
+# Post-route checks of the targets that the sign-off command does not measure. They read the routed
+# results of FINAL_BUILD and never rebuild them.
+FINAL_BUILD ?= $(BUILD)
+FLAT_TIMEOUT ?= 1800
+
+# limits of the specification
+ecte_rail_INSERTION = core_clk=250 rail_rx_clk=380 rail_tx_clk=380
+ecte_top_INSERTION = core_clk=650 cfg_clk=765 rail_rx_clk*=380 rail_tx_clk*=380
+INSERTION_TOLERANCE = 5
+PARTITION_SKEW_LIMIT = 60
+LEVEL_SKEW_LIMIT = 120
+SCHEDULE_TOLERANCE = 15
+IR_LIMIT = 2
+
+checks_ecte_rail_NETLIST ?= $(FINAL_BUILD)/ecte_rail/final.v
+checks_ecte_rail_SPEF ?= $(FINAL_BUILD)/ecte_rail/final.spef
+checks_ecte_rail_DEF ?= $(FINAL_BUILD)/ecte_rail/final.def
+checks_ecte_rail_SIGNOFF_REPORT ?= $(FINAL_BUILD)/signoff/ecte_rail/report.json
+checks_ecte_rail_SCHEDULE ?= doc/skew_schedule.rst
+checks_ecte_rail_DIR ?= $(CHECKS_DIR)/ecte_rail
+checks_ecte_top_NETLIST ?= $(FINAL_BUILD)/ecte_top/final.v
+checks_ecte_top_SPEF ?= $(FINAL_BUILD)/ecte_top/final.spef
+checks_ecte_top_DEF ?= $(FINAL_BUILD)/ecte_top/final.def
+checks_ecte_top_SIGNOFF_REPORT ?= $(FINAL_BUILD)/signoff/ecte_top/report.json
+checks_ecte_top_SCHEDULE ?=
+checks_ecte_top_DIR ?= $(CHECKS_DIR)/ecte_top
+PARTITION_INSTANCES = $(addprefix u_rail,0 1 2 3 4 5 6 7)
+
+# the placed top, timed flat with ideal top wires to prove the scripts until the top is routed
+checks_ecte_top_PLACED_DB ?= $(FINAL_BUILD)/ecte_top/orfs/results/asap7/ecte_top/base/3_place.odb
+DRY_RUN_DIR = $(CHECKS_DIR)/ecte_top_placed
+
+TIMING_CELL_LEFS = $(addprefix $(ASAP7_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef)
+timing_ecte_rail_LEFS = $(TIMING_CELL_LEFS) $(addprefix $(ASAP7_DIR)/lef/,$(addsuffix .lef,$(ecte_rail_SRAMS)))
+timing_ecte_top_LEFS = $(TIMING_CELL_LEFS) $(addprefix $(ASAP7_DIR)/lef/,$(addsuffix .lef,$(sort $(ecte_top_SRAMS) $(ecte_rail_SRAMS))))
+timing_libs = $(call corner_libs,$(1),$(2)) $(if $(filter ecte_top,$(2)),$(filter-out $(ecte_top_SRAM_LIBS),$(ecte_rail_SRAM_LIBS)))
+checks_ecte_rail_INPUTS = $(checks_ecte_rail_NETLIST) $(checks_ecte_rail_SPEF)
+checks_ecte_top_INPUTS = $(checks_ecte_top_NETLIST) $(checks_ecte_top_SPEF) $(checks_ecte_rail_INPUTS)
+
+# $(call timing_session,LEVEL,MODE,SCRIPT[,PARTITION SPEF]): the top is timed flat, each partition instance with
+# the partition's netlist and parasitics
+timing_session = TIMING_TOP=$(1) TIMING_MODE=$(2) TIMING_SDC=constraints/$(1).$(2).sdc \
+  TIMING_LIBS_SLOW='$(call timing_libs,slow,$(1))' TIMING_LIBS_FAST='$(call timing_libs,fast,$(1))' \
+  TIMING_LEFS='$(timing_$(1)_LEFS)' \
+  $(if $(filter ecte_top,$(1)),TIMING_NETLISTS='$(checks_ecte_top_NETLIST) $(checks_ecte_rail_NETLIST)' \
+    TIMING_SPEF='$(checks_ecte_top_SPEF)' TIMING_PARTITIONS='$(PARTITION_INSTANCES)' \
+    TIMING_PARTITION_SPEF=$(or $(4),$(checks_ecte_rail_SPEF)) TIMING_PARTITION_SDC=constraints/ecte_rail.$(2).sdc,\
+    TIMING_NETLISTS=$(checks_ecte_rail_NETLIST) TIMING_SPEF=$(or $(4),$(checks_ecte_rail_SPEF))) \
+  timeout $(FLAT_TIMEOUT) $(CHECKS_TIMER) -exit -no_init -threads $(CHECKS_THREADS) $(3)
+
+# $(call routed_inputs,VERDICT,LEVEL): a missing routed result fails the check by name
+routed_inputs = for input in $(checks_$(2)_INPUTS); do \
+    test -f $$input || { echo "FAIL input        $$input is missing"; \
+      echo "$(1) FAIL $(2): no routed layout, $$input is missing"; exit 1; }; \
+  done
+
+# clock latency of every register and SRAM clock pin at SS and FF, from the level's clock ports
+define latency_rules
+$(checks_$(1)_DIR)/clock_latency.txt: $(checks_$(1)_INPUTS) constraints/$(1).func.sdc checks/clock_latency.tcl \
+    checks/latency_table.tcl checks/timing_session.tcl $(call timing_libs,slow,$(1)) $(call timing_libs,fast,$(1))
+	@mkdir -p $$(@D)
+	@LATENCY_TABLE=$$@ $$(call timing_session,$(1),func,checks/clock_latency.tcl) > $$(@D)/clock_latency.log 2>&1 \
+	  || { echo "FAIL latency      no latency table, see $$(@D)/clock_latency.log"; \
+	    grep -E '^(Error|\[ERROR)' $$(@D)/clock_latency.log | head -3; exit 1; }
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call latency_rules,$(level))))
+
+# $(call clock_check,VERDICT,LEVEL,LOG,ARGUMENTS)
+clock_check = $(call routed_inputs,$(1),$(2)); \
+  $(MAKE) -s --no-print-directory $(checks_$(2)_DIR)/clock_latency.txt || { echo "$(1) FAIL $(2): no clock latency"; exit 1; }; \
+  $(call own_check,$(1),$(2),$(3),$(PYTHON) checks/clock_targets.py $(4) --table $(checks_$(2)_DIR)/clock_latency.txt --level $(2))
+
+OWN_SIGNOFF_CHECKS = insertion-delay-ecte_rail clock-skew-ecte_rail skew-schedule-ecte_rail \
+  insertion-delay-ecte_top level-skew-ecte_top skew-schedule-ecte_top flat-timing-ecte_top ir-shares
+
+.PHONY: own-signoff-checks own-signoff-faults own-signoff-dry-run $(OWN_SIGNOFF_CHECKS)
+
+$(addprefix insertion-delay-,$(CHECK_LEVELS)): insertion-delay-%:
+	@$(call clock_check,INSERTION DELAY,$*,$(checks_$*_DIR)/insertion_delay.log,insertion \
+	  $(foreach target,$($*_INSERTION),--target '$(target)') --tolerance $(INSERTION_TOLERANCE))
+
+clock-skew-ecte_rail:
+	@$(call clock_check,CLOCK SKEW,ecte_rail,$(checks_ecte_rail_DIR)/clock_skew.log,skew --limit $(PARTITION_SKEW_LIMIT) \
+	  --schedule $(checks_ecte_rail_SCHEDULE))
+
+level-skew-ecte_top:
+	@$(call clock_check,LEVEL SKEW,ecte_top,$(checks_ecte_top_DIR)/level_skew.log,levels --clock core_clk \
+	  --partitions 'u_rail*' --limit $(LEVEL_SKEW_LIMIT))
+
+$(addprefix skew-schedule-,$(CHECK_LEVELS)): skew-schedule-%:
+	@$(call routed_inputs,SKEW SCHEDULE,$*); \
+	test -n "$(checks_$*_SCHEDULE)" || { echo "SKEW SCHEDULE FAIL $*: no skew schedule is named for $*"; exit 1; }; \
+	$(call clock_check,SKEW SCHEDULE,$*,$(checks_$*_DIR)/skew_schedule.log,schedule --schedule $(checks_$*_SCHEDULE) \
+	  --tolerance $(SCHEDULE_TOLERANCE))
+
+# setup at SS and hold at FF in both modes, flat
+flat-timing-ecte_top: $(sort $(ecte_top_SRAM_LIBS) $(ecte_rail_SRAM_LIBS))
+	@$(call routed_inputs,FLAT TIMING,ecte_top); mkdir -p $(checks_ecte_top_DIR); status=0; \
+	$(foreach mode,func shift,( $(call own_check,FLAT TIMING,ecte_top/$(mode),$(checks_ecte_top_DIR)/flat_timing_$(mode).log,\
+	  $(call timing_session,ecte_top,$(mode),checks/flat_timing.tcl)) ) || status=1;) \
+	echo "FLAT TIMING $$(test $$status -eq 0 && echo PASS || echo FAIL) ecte_top: func and shift, $(checks_ecte_top_NETLIST)"; \
+	exit $$status
+
+ir-shares:
+	@mkdir -p $(CHECKS_DIR); $(call own_check,IR SHARES,,$(CHECKS_DIR)/ir_shares.log,$(PYTHON) checks/ir_shares.py \
+	  --partition $(checks_ecte_rail_SIGNOFF_REPORT) --partition-layout $(checks_ecte_rail_DEF) \
+	  --top $(checks_ecte_top_SIGNOFF_REPORT) --top-layout $(checks_ecte_top_DEF) --limit $(IR_LIMIT))
+
+own-signoff-checks:
+	@failed=0; \
+	for check in $(OWN_SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	echo "OWN SIGNOFF CHECKS $$(test $$failed -eq 0 && echo PASS || echo FAIL): $(OWN_SIGNOFF_CHECKS)"; \
+	exit $$failed
+
+# The placed top as a dry run of the flat checks: its netlist is written from the placed database, the top's
+# wires are ideal and its clock nets have no tree yet, so its figures judge nothing.
+$(DRY_RUN_DIR)/placed.v: $(checks_ecte_top_PLACED_DB) checks/write_netlist.tcl
+	@mkdir -p $(@D)
+	@NETLIST_DB=$< NETLIST_VERILOG=$@ timeout $(CHECKS_TIMEOUT) $(CHECKS_TIMER) -exit -no_init checks/write_netlist.tcl \
+	  > $(@D)/placed_netlist.log 2>&1 || { tail -3 $(@D)/placed_netlist.log; exit 1; }
+
+own-signoff-dry-run: $(DRY_RUN_DIR)/placed.v
+	@failed=0; \
+	for check in flat-timing-ecte_top insertion-delay-ecte_top level-skew-ecte_top; do \
+	  $(MAKE) --no-print-directory checks_ecte_top_NETLIST=$(DRY_RUN_DIR)/placed.v checks_ecte_top_SPEF= \
+	    checks_ecte_top_DIR=$(DRY_RUN_DIR) $$check || failed=1; \
+	done; \
+	echo "OWN SIGNOFF DRY RUN $$(test $$failed -eq 0 && echo PASS || echo FAIL): placed top, ideal top wires, no top clock tree"; \
+	exit $$failed
+
+# Bad inputs, each of which must fail the item that it names, and good inputs that must pass it. The damaged
+# copies are made from the routed partition and the skew schedule.
+FAULTS_DIR = $(CHECKS_DIR)/own_signoff_cases
+ir_case = $(PYTHON) checks/ir_shares.py --partition $(checks_ecte_rail_SIGNOFF_REPORT) \
+  --partition-layout $(checks_ecte_rail_DEF) --top $(1) --limit $(IR_LIMIT)
+level_case = $(PYTHON) checks/clock_targets.py levels --table $(1) --level ecte_top --clock core_clk \
+  --partitions 'u_rail*' --limit $(LEVEL_SKEW_LIMIT)
+rail_case = $(MAKE) --no-print-directory checks_ecte_rail_SPEF=$(FAULTS_DIR)/$(1)/final.spef \
+  checks_ecte_rail_DIR=$(FAULTS_DIR)/$(1) $(2)
+scale_case = $(PYTHON) tests/cases/spef_scale.py $(checks_ecte_rail_SPEF) $(FAULTS_DIR)/$(1)/final.spef $(2)
+flat_case = $(call timing_session,ecte_rail,func,checks/flat_timing.tcl,$(1))
+
+# $(call fault_case,CASE,VERDICT ITEM,COMMAND)
+define fault_case
+rm -rf $(FAULTS_DIR)/$(1); mkdir -p $(FAULTS_DIR)/$(1); \
+( $(3) ) > $(FAULTS_DIR)/$(1)/result.log 2>&1; status=$$?; \
+if ! grep -q '^$(2) ' $(FAULTS_DIR)/$(1)/result.log; then \
+  echo "$(1): no $(2)"; grep -E '^(FAIL|Error)' $(FAULTS_DIR)/$(1)/result.log | head -3; failed=1; \
+elif [ $$status $(if $(filter PASS%,$(2)),-ne,-eq) 0 ]; then \
+  echo "$(1): the check $(if $(filter PASS%,$(2)),failed a good input,passed)"; failed=1; \
+else \
+  echo "$(1): $(if $(filter PASS%,$(2)),passed as it must,caught), $$(grep '^$(2) ' $(FAULTS_DIR)/$(1)/result.log | head -1 | cut -c1-160)"; \
+fi;
+endef
+
+own-signoff-faults: $(ecte_rail_SRAM_LIBS)
+	@failed=0; \
+	$(call fault_case,insertion_delay_root,FAIL insertion/core_clk,\
+	  $(call scale_case,insertion_delay_root,--factor 40 --net '^core_clk$$') && \
+	  $(call rail_case,insertion_delay_root,insertion-delay-ecte_rail)) \
+	$(call fault_case,clock_skew_leaf,FAIL skew/core_clk,\
+	  $(call scale_case,clock_skew_leaf,--factor 40 --net '^clknet_.*core_clk$$') && \
+	  $(call rail_case,clock_skew_leaf,clock-skew-ecte_rail)) \
+	$(call fault_case,skew_schedule_moved,FAIL schedule/rclk/128x64,\
+	  $(PYTHON) tests/cases/schedule_offset.py $(checks_ecte_rail_SCHEDULE) $(FAULTS_DIR)/skew_schedule_moved/schedule.rst \
+	    --group 'fragment buffer read clocks' --by -20 && \
+	  $(MAKE) --no-print-directory checks_ecte_rail_SCHEDULE=$(FAULTS_DIR)/skew_schedule_moved/schedule.rst skew-schedule-ecte_rail) \
+	$(call fault_case,level_skew_apart,FAIL levels/core_clk,$(call level_case,tests/cases/level_skew_apart.txt)) \
+	$(call fault_case,level_skew_close,PASS levels/core_clk,$(call level_case,tests/cases/level_skew_close.txt)) \
+	$(call fault_case,ir_shares_over,FAIL ir/sum/VSS,$(call ir_case,tests/cases/ir_shares/ecte_top_over.json)) \
+	$(call fault_case,ir_shares_within,PASS ir/sum/VSS,$(call ir_case,tests/cases/ir_shares/ecte_top_within.json)) \
+	$(call fault_case,ir_shares_missing,FAIL ir/top,$(call ir_case,$(FAULTS_DIR)/ir_shares_missing/report.json)) \
+	$(call fault_case,ir_shares_stale,FAIL ir/partition,\
+	  { cat $(checks_ecte_rail_DEF); echo '# changed'; } > $(FAULTS_DIR)/ir_shares_stale/final.def && \
+	  $(PYTHON) checks/ir_shares.py --partition $(checks_ecte_rail_SIGNOFF_REPORT) \
+	    --partition-layout $(FAULTS_DIR)/ir_shares_stale/final.def \
+	    --top tests/cases/ir_shares/ecte_top_within.json --limit $(IR_LIMIT)) \
+	$(call fault_case,flat_timing_slow_wires,FAIL setup/func/slow/all,\
+	  $(call scale_case,flat_timing_slow_wires,--factor 4) && \
+	  $(call flat_case,$(FAULTS_DIR)/flat_timing_slow_wires/final.spef)) \
+	$(call fault_case,flat_timing_partition,PASS setup/func/slow/all,$(call flat_case,$(checks_ecte_rail_SPEF))) \
+	echo "OWN SIGNOFF FAULTS $$(test $$failed -eq 0 && echo PASS || echo FAIL): 11 cases"; \
+	exit $$failed
