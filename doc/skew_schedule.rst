@@ -10,12 +10,14 @@ tree comes out shorter than its insertion target, delay buffers between the port
 make up the rest, so that padding is shared by every register and SRAM pin of that clock and adds no
 skew.
 
-This is the first schedule. Its offsets are the ones found in the routed run of ecte_rail that was first
-taken to sign-off (``make final-ecte_rail``), read from that run's final report, with extracted
-parasitics read for each corner on its own. The flow aims every SRAM group at 40 ps ahead of its
-registers at SS. The trunks can only tap the tree at buffer outputs, about 25 ps apart on the root delay
-chain, so the groups land between 28 and 57 ps ahead. Every figure that rests on the SRAM views is an
-estimate, because those views are typical only and carry a 10% derate.
+The offsets below are those of the routed partition of commit 67c3dcb (``make final-ecte_rail``), read
+from that run's final report, with extracted parasitics read for each corner on its own. The flow aims
+every SRAM group at 40 ps ahead of its registers at SS. The trunks can only tap the tree at buffer
+outputs, about 25 ps apart on the root delay chain, so the receive write clocks land 25 ps ahead and the
+transmit read clocks 27 ps ahead. Both leads still give their SRAM inputs hold at FF in that run's
+sign-off. The schedule states these offsets, and the routed trees must stay within 15 ps of them at SS.
+Every figure that rests on the SRAM views is an estimate, because those views are typical only and
+carry a 10% derate.
 
 Scheduled offsets
 -----------------
@@ -38,29 +40,29 @@ corner. A negative offset is an early clock.
      - 8
      - core_clk
      - -40 ps
-     - -35.8 to -41.3 ps
-     - -11.4 to -16.6 ps
+     - -39.5 to -44.5 ps
+     - -13.5 to -18.1 ps
      - hold at ``raddr_in`` and ``ren_in`` from the decode slice's read address registers
    * - fragment buffer write clocks (``wclk`` of the eight 128x64)
      - 8
      - rail_rx_clk
-     - -55 ps
-     - -52.3 to -56.7 ps
-     - -28.8 to -33.4 ps
+     - -25 ps
+     - -22.8 to -28.1 ps
+     - -14.7 to -20.3 ps
      - hold at ``waddr_in``, ``wdata_in``, ``wmask_in`` and ``wen_in`` from the receive framer
    * - transmit buffer write clocks (``wclk`` of the four 64x64)
      - 4
      - core_clk
-     - -35 ps
-     - -34.6 to -37.6 ps
-     - -10.3 to -13.1 ps
+     - -40 ps
+     - -39.1 to -41.5 ps
+     - -13.1 to -15.4 ps
      - hold at the write pins from the transmit buffer's row registers
    * - transmit buffer read clocks (``rclk`` of the four 64x64)
      - 4
      - rail_tx_clk
      - -30 ps
-     - -28.1 to -30.2 ps
-     - -17.7 to -20.0 ps
+     - -26.1 to -27.7 ps
+     - -17.1 to -18.6 ps
      - hold at ``raddr_in`` and ``ren_in`` from the transmit framer
 
 No register group of the partition has a scheduled offset.
@@ -97,21 +99,21 @@ register latency from the partition pin.
      - skew at FF
    * - core_clk
      - about 250 ps
-     - 261.6 ps
-     - 17.5 ps
-     - 152.6 ps
-     - 13.1 ps
+     - 241.2 ps
+     - 18.9 ps
+     - 140.5 ps
+     - 15.8 ps
    * - rail_rx_clk
      - 380 ps
-     - 377.9 ps
-     - 15.4 ps
-     - 219.3 ps
-     - 9.6 ps
+     - 397.4 ps
+     - 19.0 ps
+     - 232.2 ps
+     - 21.6 ps
    * - rail_tx_clk
      - 380 ps
-     - 386.0 ps
-     - 8.8 ps
-     - 224.6 ps
-     - 7.5 ps
+     - 383.9 ps
+     - 6.7 ps
+     - 223.2 ps
+     - 5.0 ps
 
-The root delay chains hold 5 buffers on core_clk and 10 on each rail clock.
+The root delay chains hold 4 buffers on core_clk and 10 on each rail clock.
