@@ -1,8 +1,23 @@
 EQCHECK ?= eqcheck
-EQCHECK_SECONDS ?= 1800
+EQCHECK_SECONDS ?= 1200
 
-EQCHECK_LIBS = $(call vt_libs,SS,LVT RVT SLVT) \
+# the kit's flip-flops have only a QN pin, and their Liberty state is the complement of the stored value,
+# so a check that pairs registers by name finds every pair inverted. The check reads copies in which the
+# two state variables trade places, with the next state, clear and preset changed to match.
+EQCHECK_VIEWS = $(BUILD)/eqcheck/views
+EQCHECK_CELL_LIBS = $(call vt_libs,SS,LVT RVT SLVT)
+EQCHECK_SEQ_LIBS = $(foreach lib,$(EQCHECK_CELL_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib)))
+EQCHECK_LIBS = $(addprefix $(EQCHECK_VIEWS)/,$(notdir $(EQCHECK_SEQ_LIBS))) \
+  $(filter-out $(EQCHECK_SEQ_LIBS),$(EQCHECK_CELL_LIBS)) \
   $(addprefix $(LIB_DIR)/,fakeregfile_128x64.lib fakeregfile_64x64.lib fakeram7_256x32.lib)
+
+$(EQCHECK_VIEWS)/%.lib: $(ASAP7_LIB)/%.lib
+	@mkdir -p $(@D)
+	sed -e '/ff (IQN,IQNN)/,/}/{s/ff (IQN,IQNN)/ff (IQNN,IQN)/;s/next_state : "\(.*\)"/next_state : "!(\1)"/' \
+	  -e 's/ clear : / PRESET : /;s/ preset : / clear : /;s/ PRESET : / preset : /' \
+	  -e 's/clear_preset_var1 :/VAR2 :/;s/clear_preset_var2 :/clear_preset_var1 :/;s/VAR2 :/clear_preset_var2 :/}' $< > $@.new
+	@test $$(grep -c 'ff (IQN,IQNN)' $<) -eq $$(grep -c 'ff (IQNN,IQN)' $@.new) || { echo "$@: ff groups left unchanged"; exit 1; }
+	@mv $@.new $@
 
 eqcheck_ecte_rail_RTL = $(COMMON_RTL) $(RAIL_RTL)
 eqcheck_ecte_rail_BOXES =
@@ -25,8 +40,10 @@ equivalence: $(addprefix equivalence-,$(LEVELS))
 # The placed netlist against the RTL. eqcheck wants a real folder with its inputs one folder below. The chains
 # are stitched after placement and the RTL ties scan_out, so the scan outputs are taken off both designs and
 # scan_en is held at 0. The partition's registers are compared in mode settled, because the names of its
-# arrival FIFO words do not pair; the top's pair by name, which a search of this size needs. The inner stages
-# of synthesis, where build/LEVEL/stages holds them, guide the search.
+# arrival FIFO words do not pair; the top's pair by name, which a search of this size needs. The clock list
+# names ports only, because cfg_clk comes from a library clock gate on core_clk, which the check reads from
+# its Liberty view and pairs by name. The inner stages of synthesis, where build/LEVEL/stages holds them,
+# guide the search.
 $(addprefix equivalence-,$(LEVELS)): equivalence-%: $(BUILD)/%/placed.def $(EQCHECK_LIBS)
 	@set -e; dir=$$(realpath $(BUILD))/eqcheck/$*; rm -rf $$dir; mkdir -p $$dir/in; \
 	$(SYNTH_EXE) ref --top $* $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) $(eqcheck_$*_BOXES) \
