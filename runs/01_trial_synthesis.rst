@@ -35,8 +35,9 @@ at commit 62733f1, the top at commit dcac779 with the tracker in.
      - 53,000 cells
 
 Most inverters sit on flop outputs. The flops of the kit that have a scan twin give only QN, and
-synthesis keeps every register in its true polarity so that equivalence holds register by
-register.
+synthesis adds an inverter behind each so that every register holds the value that the RTL names.
+The kit's Liberty views still describe the state of these flops as the complement of that value,
+which the equivalence check allows for (Equivalence in the tools notes).
 
 The first partition synthesis gave 21,913 cells and missed the rail clocks by 2.3 ns: the receive
 CRC, written bit-serially over the 256-bit beat, came out about 80 cells deep. The CRC was then
