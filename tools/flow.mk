@@ -160,7 +160,8 @@ $$($(1)_RESULTS)/6_final.gds: route-inputs-$(1) $$($(1)_RESULTS)/5_2_route.odb
 endef
 
 # a routed partition's views for the level above: its LEF, and Liberty of each corner in a session of its
-# own, from constraints without the driving cells and the routed parasitics
+# own, from constraints without the driving cells and the routed parasitics. A view whose content is
+# unchanged keeps its file, since the level above rebuilds from its floorplan on a newer LEF.
 define partition_view_rules
 $(BUILD)/$(1)/abstract/final/%.lib: $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/abstract/$(1).sdc \
     flow/scripts/write_partition_views.tcl $$($(1)_SRAM_LIBS)
@@ -168,10 +169,12 @@ $(BUILD)/$(1)/abstract/final/%.lib: $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/a
 	ABSTRACT_CORNER=$$(patsubst $(1)_%,%,$$*) ABSTRACT_DB=$$($(1)_RESULTS)/6_final.odb \
 	ABSTRACT_SPEF=$$($(1)_RESULTS)/6_final.spef ABSTRACT_SDC=$(BUILD)/$(1)/abstract/$(1).sdc \
 	ABSTRACT_LIBS='$$(call corner_libs,$$(patsubst $(1)_%,%,$$*),$(1))' ABSTRACT_LIB=$$@.new \
-	$$(if $$(filter $(1)_slow,$$*),ABSTRACT_LEF=$$(@D)/$(1).lef) \
+	$$(if $$(filter $(1)_slow,$$*),ABSTRACT_LEF=$$(@D)/$(1).lef.new) \
 	  /usr/bin/time -f 'views $$*: %e s' $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) \
 	  flow/scripts/write_partition_views.tcl > $$(@D)/$$*.log 2>&1 || { tail $$(@D)/$$*.log; exit 1; }
-	@mv $$@.new $$@
+	@for view in $$@ $$(if $$(filter $(1)_slow,$$*),$$(@D)/$(1).lef); do \
+	  if cmp -s $$$$view.new $$$$view; then rm $$$$view.new; else mv $$$$view.new $$$$view; fi; \
+	done
 
 $(BUILD)/$(1)/abstract/final/$(1).lef: $(BUILD)/$(1)/abstract/final/$(1)_slow.lib ;
 
