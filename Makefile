@@ -39,18 +39,23 @@ ecte_top_PICTURE_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/l
 BLOCKS = ecte_rail
 
 # partition through the clock tree, routing, fill and GDS
-ROUTED_LEVELS = ecte_rail
+ROUTED_LEVELS = ecte_rail ecte_top
 ecte_rail_CTS_SCRIPTS = flow/scripts/ecte_rail_cts_pre.tcl flow/scripts/ecte_rail_cts_post.tcl \
   flow/scripts/ecte_rail_cts_report.tcl constraints/ecte_rail.flow.sdc $(ecte_rail_SDC)
 ecte_rail_GRT_SCRIPTS = flow/scripts/ecte_rail_global_route_post.tcl flow/scripts/ecte_rail_cts_report.tcl
 ecte_rail_FINAL_SCRIPTS = flow/scripts/ecte_rail_final_report.tcl flow/scripts/ecte_rail_cts_report.tcl
+ecte_top_CTS_SCRIPTS = flow/ecte_top/route.mk flow/scripts/ecte_top_cts_pre.tcl flow/scripts/ecte_rail_cts_pre.tcl \
+  flow/scripts/ecte_top_cts_post.tcl flow/scripts/ecte_top_clock_report.tcl flow/scripts/ecte_rail_cts_report.tcl constraints/ecte_top.flow.sdc $(ecte_top_SDC)
+ecte_top_GRT_SCRIPTS = flow/scripts/ecte_top_global_route_post.tcl flow/scripts/ecte_top_clock_report.tcl flow/scripts/ecte_rail_cts_report.tcl
+ecte_top_FINAL_SCRIPTS = flow/scripts/ecte_top_final_report.tcl flow/scripts/ecte_top_clock_report.tcl flow/scripts/ecte_rail_cts_report.tcl
 
 include tools/flow.mk
 include checks/checks.mk
 -include tb/bench.mk
 -include ci.mk
 
-.PHONY: synth-ecte_rail place-ecte_rail route-ecte_rail final-ecte_rail synth-ecte_top place-ecte_top ci-flow model \
+.PHONY: synth-ecte_rail place-ecte_rail route-ecte_rail final-ecte_rail synth-ecte_top place-ecte_top cts-ecte_top \
+  route-ecte_top final-ecte_top ci-flow model \
   flow-results flow-results-faults
 
 synth-ecte_rail: $(BUILD)/ecte_rail/synth.v
@@ -60,6 +65,10 @@ final-ecte_rail: $(ecte_rail_RESULTS)/6_final.gds $(BUILD)/ecte_rail/abstract/fi
 
 synth-ecte_top: $(BUILD)/ecte_top/synth.v
 place-ecte_top: $(BUILD)/ecte_top/placed.def $(BUILD)/ecte_top/placed.png $(BUILD)/ecte_top/placed_timing.txt
+cts-ecte_top: route-inputs-ecte_top
+	+$(ecte_top_ROUTE_FLOW) $(ecte_top_RESULTS)/4_1_cts.odb
+route-ecte_top: $(ecte_top_RESULTS)/5_2_route.odb
+final-ecte_top: $(ecte_top_RESULTS)/6_final.gds
 
 # the partition through routing and its views, the top through placement, then the floorplan and scan
 # targets of the placed levels, and slack and router violations against the open items

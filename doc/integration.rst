@@ -140,11 +140,13 @@ Power
 The block has one supply, VDD, and its ground, VSS. Timing uses 0.63 V (SS) and 0.77 V (FF), and power
 and IR use 0.7 V (TT). The supply pins of ecte_top are its M9 straps.
 
-The feed points assume bumps on a 40 um pitch. Bump columns stand at x = 20 + 40c um (c = 0 to 13)
-and bump rows at y = 20 + 40k um (k = 0 to 7) from the die's lower left corner. Even columns are VDD
-and odd columns VSS, and each column lies on an M9 strap of its net. On the die of about 589 x 322 um
-this gives 56 feed points per supply, 80 um apart across and 40 um apart along the straps. The IR
-check of ecte_top feeds each supply at these points.
+The feed points assume bumps on a 40 um pitch. Bump columns stand at x = 20 + 40c um (c = 0 to 15)
+and bump rows at y = 20 + 40k um (k = 0 to 6) from the die's lower left corner. Even columns are VDD
+and odd columns VSS. Two of the top's M9 straps, 2 um wide and 5 um apart, run under each bump column,
+so every bump lies on two straps of its net. On the die of 631.3 x 273.6 um this gives 56 bumps and
+112 feed points per supply, with the bumps of a supply 80 um apart across and 40 um apart along the
+straps. The IR check of ecte_top feeds each supply at these
+points.
 
 The static IR drop limit is 2% of 0.7 V, 14 mV, per supply. Of this, 1.2% (8.4 mV) is the top's share
 from the feed points to the partitions' M6 supply pins and the top's own cells, and 0.8% (5.6 mV) is

@@ -77,3 +77,64 @@ reason = "asynchronous reset, asserted at once and released through a three-stag
 
 [power]
 workload = "test=workload"
+# bumps of the integration notes, written by flow/scripts/bump_sources.py
+sources.VDD = [
+  ["M9", 20.0, 20.0], ["M9", 20.0, 60.0], ["M9", 20.0, 100.0], ["M9", 20.0, 140.0],
+  ["M9", 20.0, 180.0], ["M9", 20.0, 220.0], ["M9", 20.0, 260.0], ["M9", 25.0, 20.0],
+  ["M9", 25.0, 60.0], ["M9", 25.0, 100.0], ["M9", 25.0, 140.0], ["M9", 25.0, 180.0],
+  ["M9", 25.0, 220.0], ["M9", 25.0, 260.0], ["M9", 100.0, 20.0], ["M9", 100.0, 60.0],
+  ["M9", 100.0, 100.0], ["M9", 100.0, 140.0], ["M9", 100.0, 180.0], ["M9", 100.0, 220.0],
+  ["M9", 100.0, 260.0], ["M9", 105.0, 20.0], ["M9", 105.0, 60.0], ["M9", 105.0, 100.0],
+  ["M9", 105.0, 140.0], ["M9", 105.0, 180.0], ["M9", 105.0, 220.0], ["M9", 105.0, 260.0],
+  ["M9", 180.0, 20.0], ["M9", 180.0, 60.0], ["M9", 180.0, 100.0], ["M9", 180.0, 140.0],
+  ["M9", 180.0, 180.0], ["M9", 180.0, 220.0], ["M9", 180.0, 260.0], ["M9", 185.0, 20.0],
+  ["M9", 185.0, 60.0], ["M9", 185.0, 100.0], ["M9", 185.0, 140.0], ["M9", 185.0, 180.0],
+  ["M9", 185.0, 220.0], ["M9", 185.0, 260.0], ["M9", 260.0, 20.0], ["M9", 260.0, 60.0],
+  ["M9", 260.0, 100.0], ["M9", 260.0, 140.0], ["M9", 260.0, 180.0], ["M9", 260.0, 220.0],
+  ["M9", 260.0, 260.0], ["M9", 265.0, 20.0], ["M9", 265.0, 60.0], ["M9", 265.0, 100.0],
+  ["M9", 265.0, 140.0], ["M9", 265.0, 180.0], ["M9", 265.0, 220.0], ["M9", 265.0, 260.0],
+  ["M9", 340.0, 20.0], ["M9", 340.0, 60.0], ["M9", 340.0, 100.0], ["M9", 340.0, 140.0],
+  ["M9", 340.0, 180.0], ["M9", 340.0, 220.0], ["M9", 340.0, 260.0], ["M9", 345.0, 20.0],
+  ["M9", 345.0, 60.0], ["M9", 345.0, 100.0], ["M9", 345.0, 140.0], ["M9", 345.0, 180.0],
+  ["M9", 345.0, 220.0], ["M9", 345.0, 260.0], ["M9", 420.0, 20.0], ["M9", 420.0, 60.0],
+  ["M9", 420.0, 100.0], ["M9", 420.0, 140.0], ["M9", 420.0, 180.0], ["M9", 420.0, 220.0],
+  ["M9", 420.0, 260.0], ["M9", 425.0, 20.0], ["M9", 425.0, 60.0], ["M9", 425.0, 100.0],
+  ["M9", 425.0, 140.0], ["M9", 425.0, 180.0], ["M9", 425.0, 220.0], ["M9", 425.0, 260.0],
+  ["M9", 500.0, 20.0], ["M9", 500.0, 60.0], ["M9", 500.0, 100.0], ["M9", 500.0, 140.0],
+  ["M9", 500.0, 180.0], ["M9", 500.0, 220.0], ["M9", 500.0, 260.0], ["M9", 505.0, 20.0],
+  ["M9", 505.0, 60.0], ["M9", 505.0, 100.0], ["M9", 505.0, 140.0], ["M9", 505.0, 180.0],
+  ["M9", 505.0, 220.0], ["M9", 505.0, 260.0], ["M9", 580.0, 20.0], ["M9", 580.0, 60.0],
+  ["M9", 580.0, 100.0], ["M9", 580.0, 140.0], ["M9", 580.0, 180.0], ["M9", 580.0, 220.0],
+  ["M9", 580.0, 260.0], ["M9", 585.0, 20.0], ["M9", 585.0, 60.0], ["M9", 585.0, 100.0],
+  ["M9", 585.0, 140.0], ["M9", 585.0, 180.0], ["M9", 585.0, 220.0], ["M9", 585.0, 260.0],
+]
+sources.VSS = [
+  ["M9", 60.0, 20.0], ["M9", 60.0, 60.0], ["M9", 60.0, 100.0], ["M9", 60.0, 140.0],
+  ["M9", 60.0, 180.0], ["M9", 60.0, 220.0], ["M9", 60.0, 260.0], ["M9", 65.0, 20.0],
+  ["M9", 65.0, 60.0], ["M9", 65.0, 100.0], ["M9", 65.0, 140.0], ["M9", 65.0, 180.0],
+  ["M9", 65.0, 220.0], ["M9", 65.0, 260.0], ["M9", 140.0, 20.0], ["M9", 140.0, 60.0],
+  ["M9", 140.0, 100.0], ["M9", 140.0, 140.0], ["M9", 140.0, 180.0], ["M9", 140.0, 220.0],
+  ["M9", 140.0, 260.0], ["M9", 145.0, 20.0], ["M9", 145.0, 60.0], ["M9", 145.0, 100.0],
+  ["M9", 145.0, 140.0], ["M9", 145.0, 180.0], ["M9", 145.0, 220.0], ["M9", 145.0, 260.0],
+  ["M9", 220.0, 20.0], ["M9", 220.0, 60.0], ["M9", 220.0, 100.0], ["M9", 220.0, 140.0],
+  ["M9", 220.0, 180.0], ["M9", 220.0, 220.0], ["M9", 220.0, 260.0], ["M9", 225.0, 20.0],
+  ["M9", 225.0, 60.0], ["M9", 225.0, 100.0], ["M9", 225.0, 140.0], ["M9", 225.0, 180.0],
+  ["M9", 225.0, 220.0], ["M9", 225.0, 260.0], ["M9", 300.0, 20.0], ["M9", 300.0, 60.0],
+  ["M9", 300.0, 100.0], ["M9", 300.0, 140.0], ["M9", 300.0, 180.0], ["M9", 300.0, 220.0],
+  ["M9", 300.0, 260.0], ["M9", 305.0, 20.0], ["M9", 305.0, 60.0], ["M9", 305.0, 100.0],
+  ["M9", 305.0, 140.0], ["M9", 305.0, 180.0], ["M9", 305.0, 220.0], ["M9", 305.0, 260.0],
+  ["M9", 380.0, 20.0], ["M9", 380.0, 60.0], ["M9", 380.0, 100.0], ["M9", 380.0, 140.0],
+  ["M9", 380.0, 180.0], ["M9", 380.0, 220.0], ["M9", 380.0, 260.0], ["M9", 385.0, 20.0],
+  ["M9", 385.0, 60.0], ["M9", 385.0, 100.0], ["M9", 385.0, 140.0], ["M9", 385.0, 180.0],
+  ["M9", 385.0, 220.0], ["M9", 385.0, 260.0], ["M9", 460.0, 20.0], ["M9", 460.0, 60.0],
+  ["M9", 460.0, 100.0], ["M9", 460.0, 140.0], ["M9", 460.0, 180.0], ["M9", 460.0, 220.0],
+  ["M9", 460.0, 260.0], ["M9", 465.0, 20.0], ["M9", 465.0, 60.0], ["M9", 465.0, 100.0],
+  ["M9", 465.0, 140.0], ["M9", 465.0, 180.0], ["M9", 465.0, 220.0], ["M9", 465.0, 260.0],
+  ["M9", 540.0, 20.0], ["M9", 540.0, 60.0], ["M9", 540.0, 100.0], ["M9", 540.0, 140.0],
+  ["M9", 540.0, 180.0], ["M9", 540.0, 220.0], ["M9", 540.0, 260.0], ["M9", 545.0, 20.0],
+  ["M9", 545.0, 60.0], ["M9", 545.0, 100.0], ["M9", 545.0, 140.0], ["M9", 545.0, 180.0],
+  ["M9", 545.0, 220.0], ["M9", 545.0, 260.0], ["M9", 620.0, 20.0], ["M9", 620.0, 60.0],
+  ["M9", 620.0, 100.0], ["M9", 620.0, 140.0], ["M9", 620.0, 180.0], ["M9", 620.0, 220.0],
+  ["M9", 620.0, 260.0], ["M9", 625.0, 20.0], ["M9", 625.0, 60.0], ["M9", 625.0, 100.0],
+  ["M9", 625.0, 140.0], ["M9", 625.0, 180.0], ["M9", 625.0, 220.0], ["M9", 625.0, 260.0],
+]

@@ -40,3 +40,10 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/pipeline_spread.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ecte_top_global_place.tcl
 export SCAN_CHAIN_CLOCKS = core_clk cfg_clk
 export SCAN_BUFFER = BUFx4_ASAP7_75t_L
+
+
+# partition views in the merged GDS
+export ADDITIONAL_GDS = $(ABSTRACT_DIR)/../../final.gds
+
+# clock tree, routing and final report, whose changes restart the flow at the tree
+include $(dir $(DESIGN_CONFIG))route.mk

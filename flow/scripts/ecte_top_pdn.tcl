@@ -11,8 +11,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.4 -pitch 21.6 -offset 4.0
+
+# M9 straps under the bump columns, which stand 40 um apart from x = 20 um and alternate VDD and VSS,
+# two straps of the widest M9 under each bump
+set core_left [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+foreach center {20.0 25.0} {
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 38.0 -pitch 80.0 -offset [expr {$center - 1.0 - $core_left}]
+}
 
 # cut pitches that keep the vias above M6 to the deck's spacing
 add_pdn_connect -grid core -layers {M1 M2}

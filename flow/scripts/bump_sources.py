@@ -1,0 +1,18 @@
+#!/usr/bin/env python3
+# feed points of ecte_top's sign-off configuration: bumps on a 40 um grid from (20, 20) um, even columns
+# VDD and odd columns VSS, each bump on the two M9 straps of its net that run under it, 5 um apart
+import sys
+
+die_width = float(sys.argv[1]) if len(sys.argv) > 1 else 631.296
+die_height = float(sys.argv[2]) if len(sys.argv) > 2 else 273.6
+pad = 8.0
+
+columns = [20.0 + 40.0 * c for c in range(64) if 20.0 + 40.0 * c + pad <= die_width]
+rows = [20.0 + 40.0 * k for k in range(64) if 20.0 + 40.0 * k + pad <= die_height]
+for net, parity in (("VDD", 0), ("VSS", 1)):
+    points = [f'["M9", {x + offset:.1f}, {y:.1f}]' for index, x in enumerate(columns) if index % 2 == parity
+              for offset in (0.0, 5.0) for y in rows]
+    print(f"sources.{net} = [")
+    for start in range(0, len(points), 4):
+        print("  " + ", ".join(points[start:start + 4]) + ",")
+    print("]")
