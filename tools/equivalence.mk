@@ -44,6 +44,9 @@ equivalence: $(addprefix equivalence-,$(LEVELS))
 # names ports only, because cfg_clk comes from a library clock gate on core_clk, which the check reads from
 # its Liberty view and pairs by name. The inner stages of synthesis, where build/LEVEL/stages holds them,
 # guide the search.
+# the last netlist of each level's flow: the routed one where the level routes
+eqcheck_db = $(if $(filter $(1),$(ROUTED_LEVELS)),$($(1)_RESULTS)/6_final.odb,$($(1)_RESULTS)/3_place.odb)
+
 $(addprefix equivalence-,$(LEVELS)): equivalence-%: $(BUILD)/%/placed.def $(EQCHECK_LIBS)
 	@set -e; dir=$$(realpath $(BUILD))/eqcheck/$*; rm -rf $$dir; mkdir -p $$dir/in; \
 	$(SYNTH_EXE) ref --top $* $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) $(eqcheck_$*_BOXES) \
@@ -53,7 +56,7 @@ $(addprefix equivalence-,$(LEVELS)): equivalence-%: $(BUILD)/%/placed.def $(EQCH
 	  'foreach bterm [$$block getBTerms] {' \
 	  '  if {[string match scan_out* [$$bterm getName]]} { odb::dbBTerm_destroy $$bterm }' '}' \
 	  'write_verilog $$::env(EQCHECK_NETLIST)' > $$dir/netlist.tcl; \
-	EQCHECK_DB=$($*_RESULTS)/3_place.odb EQCHECK_NETLIST=$$dir/in/net.v \
+	EQCHECK_DB=$(call eqcheck_db,$*) EQCHECK_NETLIST=$$dir/in/net.v \
 	  $(PNR_EXE) -exit -no_init $$dir/netlist.tcl > $$dir/netlist.log 2>&1 || { tail $$dir/netlist.log; exit 1; }; \
 	if [ -d $(BUILD)/$*/stages ]; then cp -r $(BUILD)/$*/stages $$dir/in/stages; fi; \
 	{ echo "input_paths:"; \
