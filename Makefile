@@ -70,9 +70,9 @@ cts-ecte_top: route-inputs-ecte_top
 route-ecte_top: $(ecte_top_RESULTS)/5_2_route.odb
 final-ecte_top: $(ecte_top_RESULTS)/6_final.gds
 
-# the partition through routing and its views, the top through placement, then the floorplan and scan
-# targets of the placed levels, and slack and router violations against the open items
-ci-flow: place-ecte_rail final-ecte_rail place-ecte_top
+# both levels through routing, the partition's views and the top's GDS, then the floorplan and scan targets
+# of the placed levels, and slack and router violations against the open items
+ci-flow: place-ecte_rail final-ecte_rail place-ecte_top final-ecte_top
 	$(MAKE) floorplan-check
 	$(MAKE) flow-results
 
@@ -90,3 +90,16 @@ flow-results-faults:
 
 model:
 	$(MAKE) -C model/murphi
+
+# Every level from its sources to GDS, the sign-off command on each (the partition first, since the top's
+# check of its levels reads that run), then the project's own checks of the targets that the command does
+# not measure. Each step runs even where an earlier one fails, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory final-ecte_rail final-ecte_top || failed=1; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$$level || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks own-signoff-checks || failed=1; \
+	exit $$failed

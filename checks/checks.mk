@@ -10,11 +10,11 @@ include tools/checks_tools.mk
 HOLD_AREA_LIMIT = 7
 SLVT_CELL_LIMIT = 25
 
-# the layout that the checks read, never rebuilt by them; the flow stops after placement for now
-checks_ecte_rail_LAYOUT ?= $(BUILD)/ecte_rail/placed.def
-checks_ecte_top_LAYOUT ?= $(BUILD)/ecte_top/placed.def
-checks_ecte_rail_STAGE ?= placed
-checks_ecte_top_STAGE ?= placed
+# the routed layout that the checks read, never rebuilt by them
+checks_ecte_rail_LAYOUT ?= $(BUILD)/ecte_rail/final.def
+checks_ecte_top_LAYOUT ?= $(BUILD)/ecte_top/final.def
+checks_ecte_rail_STAGE ?= final
+checks_ecte_top_STAGE ?= final
 checks_ecte_rail_CHAINS ?= $(BUILD)/ecte_rail/scan_chains.txt
 checks_ecte_top_CHAINS ?= $(BUILD)/ecte_top/scan_chains.txt
 checks_ecte_rail_LEFS = $(floorplan_ecte_rail_LEFS)
@@ -162,7 +162,7 @@ FINAL_BUILD ?= $(BUILD)
 FLAT_TIMEOUT ?= 1800
 
 # limits of the specification
-ecte_rail_INSERTION = core_clk=250 rail_rx_clk=380 rail_tx_clk=380
+ecte_rail_INSERTION = core_clk=250 rail_rx_clk=355 rail_tx_clk=355
 ecte_top_INSERTION = core_clk=650 cfg_clk=765 rail_rx_clk*=380 rail_tx_clk*=380
 INSERTION_TOLERANCE = 5
 PARTITION_SKEW_LIMIT = 60

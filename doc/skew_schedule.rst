@@ -10,7 +10,7 @@ tree comes out shorter than its insertion target, delay buffers between the port
 make up the rest, so that padding is shared by every register and SRAM pin of that clock and adds no
 skew.
 
-The offsets below are those of the routed partition of commit 67c3dcb (``make final-ecte_rail``), read
+The offsets below are those of the routed partition with rail clock targets of 355 ps (``make final-ecte_rail``), read
 from that run's final report, with extracted parasitics read for each corner on its own. The flow aims
 every SRAM group at 40 ps ahead of its registers at SS. The trunks can only tap the tree at buffer
 outputs, about 25 ps apart on the root delay chain, so the receive write clocks land 25 ps ahead and the
@@ -40,29 +40,29 @@ corner. A negative offset is an early clock.
      - 8
      - core_clk
      - -40 ps
-     - -39.5 to -44.5 ps
-     - -13.5 to -18.1 ps
+     - -40.1 to -44.0 ps
+     - -14.1 to -17.8 ps
      - hold at ``raddr_in`` and ``ren_in`` from the decode slice's read address registers
    * - fragment buffer write clocks (``wclk`` of the eight 128x64)
      - 8
      - rail_rx_clk
      - -25 ps
-     - -22.8 to -28.1 ps
-     - -14.7 to -20.3 ps
+     - -22.0 to -27.0 ps
+     - -14.2 to -19.4 ps
      - hold at ``waddr_in``, ``wdata_in``, ``wmask_in`` and ``wen_in`` from the receive framer
    * - transmit buffer write clocks (``wclk`` of the four 64x64)
      - 4
      - core_clk
      - -40 ps
-     - -39.1 to -41.5 ps
-     - -13.1 to -15.4 ps
+     - -39.5 to -41.2 ps
+     - -13.6 to -15.2 ps
      - hold at the write pins from the transmit buffer's row registers
    * - transmit buffer read clocks (``rclk`` of the four 64x64)
      - 4
      - rail_tx_clk
      - -30 ps
-     - -26.1 to -27.7 ps
-     - -17.1 to -18.6 ps
+     - -25.0 to -27.1 ps
+     - -16.2 to -18.1 ps
      - hold at ``raddr_in`` and ``ren_in`` from the transmit framer
 
 No register group of the partition has a scheduled offset.
@@ -99,21 +99,22 @@ register latency from the partition pin.
      - skew at FF
    * - core_clk
      - about 250 ps
-     - 241.2 ps
-     - 18.9 ps
-     - 140.5 ps
-     - 15.8 ps
+     - 241.0 ps
+     - 19.1 ps
+     - 140.4 ps
+     - 15.6 ps
    * - rail_rx_clk
-     - 380 ps
-     - 397.4 ps
-     - 19.0 ps
-     - 232.2 ps
-     - 21.6 ps
+     - 355 ps
+     - 371.3 ps
+     - 17.8 ps
+     - 216.3 ps
+     - 18.6 ps
    * - rail_tx_clk
-     - 380 ps
-     - 383.9 ps
-     - 6.7 ps
-     - 223.2 ps
-     - 5.0 ps
+     - 355 ps
+     - 360.3 ps
+     - 9.0 ps
+     - 209.4 ps
+     - 6.8 ps
 
-The root delay chains hold 4 buffers on core_clk and 10 on each rail clock.
+The root delay chains hold 4 buffers on core_clk and 9 on each rail clock. The rail clocks' target is
+355 ps, because the top's buffer beside the partition pin brings the other 25 ps of the 380 ps.

@@ -443,12 +443,14 @@ activity of the testbench's workload run.
 Clock structure and skew
 ------------------------
 
-The top's core_clk tree is a trunk along the spine with a tap for each partition. The taps are
-delay-matched so that every partition's core_clk pin sees the same latency (about 400 ps), and each
-partition's own tree adds about 250 ps, which makes the 650 ps target. cfg_clk leaves the clock gate
-in clock_reset at the head and has its own tree to the csr and the coefficient banks' write ports.
-cfg_clk_out is taken from that tree through one buffer to the port. Each rail clock goes from its
-port through one buffer to the partition pin, and the partition's tree gives the 380 ps. Skew beyond
+The top's own registers have a tree of their own, padded at its root to the 650 ps target. Each
+partition's core_clk pin gets a trunk from the port, with repeaters every 100 um and delay buffers
+beside the pin, matched so that the pin sees the top's register latency less the partition's own tree
+(about 400 ps and 250 ps). cfg_clk leaves the clock gate in clock_reset and has its own tree to the
+csr, padded after the gate to 765 ps. The coefficient banks' write clocks lie at the far end of the
+die from that tree and get a trunk of their own from the gate. cfg_clk_out is taken from the gate's
+output. Each rail clock goes from its port through one buffer beside the partition pin, about 25 ps
+at SS, and the partition's tree gives the other 355 ps of the 380 ps target. Skew beyond
 the scheduled offsets stays within 60 ps in a partition and 120 ps for core_clk across levels.
 
 The skew schedule gives chosen clock pins a planned offset from the tree's mean. It covers two groups:
