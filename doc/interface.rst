@@ -954,11 +954,33 @@ Effect of each reset (a dash means no effect):
 
 No port accepts a transfer while the logic behind it is in reset. Every ready and valid output of a
 domain is low after the first edge of its clock at which the reset input is low, and stays low until
-the synchronizer releases. A transfer at an edge at which the reset input is low is dropped. After
-the reset input rises, the synchronizer releases at the third edge (or the fourth if its first stage
-resolves late), and a ready or valid output can be high after the next edge. A transfer offered in
-the first cycle after a reset ends is therefore taken at the fifth or sixth edge. rail_rx_ready also
-stays low after core reset until software sets rx_enable.
+the logic behind it leaves reset. The top's own ports (dma_in, dma_out and the AXI4-Lite channels)
+lower them as soon as core_rst_n falls. A transfer at an edge at which the reset input is low is
+dropped.
+After the reset input rises, the synchronizer releases at the third edge (or the fourth if its first
+stage resolves late). The units of the top take their reset through one more register (Upolu-ECTE
+specification, section Resets), so the top's own ports open one edge later than the rail ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - ports
+     - clock counted
+     - first transfer offered in the first cycle after the reset ends
+   * - rail_rx, rail_tx
+     - the rail's clock
+     - taken at the fifth or sixth edge
+   * - dma_in, dma_out
+     - core_clk
+     - taken at the sixth or seventh edge
+   * - AXI4-Lite channels
+     - cfg_clk_out
+     - taken at the sixth or seventh edge
+
+cfg_clk runs on every core_clk edge while the core reset synchronizer is asserted, and from the edge
+after its release on every other one. rail_rx_ready also stays low after core reset until software sets
+rx_enable.
 
 Requests that meet
 ------------------

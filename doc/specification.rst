@@ -254,6 +254,95 @@ The minimum lengths are 32 core_clk cycles and 16 cycles of every rail clock for
 cycles of the rail's clock for a rail reset, all with the clocks running. The effect of each reset on
 every buffer, counter and credit is given in the Interface document, section Resets.
 
+Reset distribution in the top
+  The top's core and cfg synchronizers stand in clock_reset, midway along the spine. Their outputs
+  reach no unit directly. Each unit takes its reset from a register of its own that copies the
+  synchronizer output of its domain and is placed near the unit, so a unit's reset net spans the
+  unit and not the die. Every copy is one register deep and has no reset itself. All units
+  of a domain therefore enter and leave reset at the same edge, one edge after the synchronizer.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 12 14 74
+
+     * - domain
+       - copies clocked by
+       - units, one copy each
+     * - core
+       - core_clk
+       - csr counters, host_ingress, stripe_buffer, parity_encoder, the arrival
+         register slices with the receive enable stages, frag_tracker, coef_table read port,
+         decode_ctrl, host_egress
+     * - cfg
+       - cfg_clk
+       - csr registers and AXI4-Lite channels, coef_table write port
+
+  A copy reaches a unit that stays in one place. The stages that carry a valid or flags along the
+  spine (the encoder's row valids, start flags and credit returns, the decode control's command
+  valids with their use and free flags, and the stage valids of spine_reduce) span up to four
+  columns, and have no reset. Their inputs are low from the first edge at which the unit is in
+  reset, so they are clear after at most four more edges, long before the 32-cycle minimum reset
+  ends. The counter event registers and the
+  core copy of the TIMEOUT register also have no reset, because they copy sources that take their
+  reset values in the first edges of a reset.
+
+  The cfg synchronizer runs on cfg_clk. The core synchronizer holds the cfg clock gate open while it
+  is asserted, so cfg_clk rises at every core_clk edge during a core reset, and the cfg synchronizer
+  fills and empties like the core one. The cfg copies and their loads then have a whole cfg period.
+  The two synchronizers can release a cycle apart, so the cfg units may leave reset up to three core
+  cycles before or after the core units. The core units only read cfg registers, which hold their
+  reset values until software writes them. A write taken while the core units are still in reset is
+  seen by them when they leave it, and a counter clear then finds the counter at 0 already, so
+  neither order matters.
+
+  Because the units take a reset one edge after their synchronizer, each ready and valid output of the
+  top's own ports (dma_in_ready, dma_out_valid, axil_awready, axil_wready, axil_bvalid, axil_arready,
+  axil_rvalid) is its handshake flop ANDed with the output of a port synchronizer, one on core_clk for
+  the DMA ports and one on cfg_clk for the AXI4-Lite channels, which stand beside the ports. A copy
+  could not reach the west edge in the first cycle of a reset. The outputs therefore fall as soon as
+  core_rst_n falls. The handshake flops take the unit's copy like the logic behind them. A port
+  synchronizer releases at the third or fourth edge of its clock after core_rst_n rises, before any
+  unit of its domain can act, so at release the handshake flops alone decide, and a port opens only
+  at the edge after the logic behind it has left reset.
+
+Reset order across the partition boundary
+  Each partition synchronizes core_rst_n itself. Two synchronizers can resolve a cycle apart, and the
+  top adds its copy, so a partition leaves reset at the same edge as the top's units or up to two
+  core cycles before them. It also enters reset one edge before them, because the partition's logic
+  takes its synchronizer output directly. Neither order lets a transfer cross between the levels
+  while one of them is in reset.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 20 42 38
+
+     * - interface
+       - partition out of reset, top still in reset
+       - partition already in reset, top not yet
+     * - enc_valid, enc_start, enc_data and header
+       - enc_valid is low, because the encoder is idle and its valid stages are clear
+       - rows still in the valid stages in the first edges of the reset are dropped, together with the
+         whole transmit state of both levels
+     * - enc_credit
+       - no pulse, because a credit returns only for a fragment written after the release, and the
+         top writes none before its own release
+       - a pulse is lost, but the top's counters restart at 2 one edge later
+     * - arr_valid, arr_ready and the record
+       - no record is offered, because the arrival FIFO is empty and rail_rx_ready stays low until
+         software sets rx_enable, which the top holds at 0. The top's first register slice shows
+         ready while in reset and would drop a record, so this rests on the FIFO being empty
+       - a record in flight is lost, like every queued record at a core reset
+     * - arr_free_valid, cmd_valid, cmd_free
+       - low, because the free stages are cleared and the command stages are clear
+       - frees and commands in the first edges of the reset are dropped, and every buffer slot is free
+         after the reset
+     * - ctl_rx_enable
+       - low, because the column stages are cleared
+       - no effect
+     * - ctl_full, dec_word, dec_prod_a, dec_prod_b
+       - not used by the top while in reset
+       - not used
+
 Floorplan
 ---------
 

@@ -53,9 +53,11 @@ foreach inst [$block getInsts] {
   }
 }
 # The tracker's own registers are left free, because rows of pinned registers stretch its one-cycle loop.
-# Its arrival slices, descriptor interface and decode control, pinned here, draw it to the east end.
+# Its arrival slices, descriptor interface and decode control, pinned here, draw it to the east end. The
+# decode control's command stages go west to their columns as chains, and the reset copies of the
+# coefficient table stay beside its RAMs.
 set east_end [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
-  [registers_matching {^(u_tracker\.u_desc\.|u_coef_table\.|gen_arrival\\?\[\d\\?\]\.gen_hop\\?\[1\\?\]\.|u_decode_ctrl\.(?!gen_rail))}]]
+  [registers_matching {^(u_tracker\.u_desc\.|u_coef_table\.|gen_arrival\\?\[\d\\?\]\.gen_hop\\?\[1\\?\]\.|u_decode_ctrl\.(?!gen_rail|column_)|u_clock_reset\.coef_\w+_rst_n)}]]
 set east_height [expr {$spine_y1 - $spine_y0 - 8.0}]
 set east_width [expr {[llength $east_end] * $register_area / 0.25 / $east_height}]
 set east_pinned [pin_in_rectangle $east_end [expr {$east_x - 3.0 - $east_width}] [expr {$spine_y0 + 4.0}] \
@@ -70,10 +72,32 @@ foreach register [registers_matching {^u_clock_reset\.u_(core|cfg)_reset\.}] {
   pin $register [expr {round($reset_x * $dbu)}] [expr {round($reset_y * $dbu)}]
 }
 
+# The reset copies of the head's units stand just east of the stripe buffer at mid height, within reach
+# of both the synchronizers and every unit of the head. Left free, a copy follows its unit's port
+# registers to the west edge and leaves the synchronizer too far behind.
+set stripe_east [expr {double([$core xMin]) / $dbu}]
+foreach inst [$block getInsts] {
+  if {[is_sram $inst] && [string match u_stripe_buffer.* [$inst getName]]} {
+    set stripe_east [expr {max($stripe_east, double([[$inst getBBox] xMax]) / $dbu)}]
+  }
+}
+set head_copies [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [registers_matching {^u_clock_reset\.(csr_core|csr_cfg|ingress|stripe|encoder|egress)_rst_n}]]
+pin_in_rectangle $head_copies [expr {$stripe_east + 4.0}] [expr {$reset_y - 4.0}] [expr {$stripe_east + 8.0}] \
+  [expr {$reset_y + 4.0}]
+
 # the timeout's core_clk register is a stage on its way east to the tracker's timers
 set timeout [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
   [registers_matching {^u_csr\.timeout\\?\[}]]
 pin_in_rectangle $timeout [expr {$reset_x - 5.0}] [expr {$reset_y + 10.0}] [expr {$reset_x + 5.0}] [expr {$reset_y + 20.0}]
+
+# The tracker's counter events (good and bad frames, discards) are registered twice on their way west,
+# once on the way and once in the counters, which stand beside the control port. The second step also
+# holds the counter's increment, so the registers stand at two fifths of the way from the west edge.
+set events [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [registers_matching {^u_csr\.event_(low|high)\\?\[([0-9]|1[0-5]|18)\\?\]}]]
+set event_x [expr {double([$core xMin]) / $dbu + 0.4 * ($east_x - double([$core xMin]) / $dbu)}]
+pin_in_rectangle $events [expr {$event_x - 4.0}] [expr {$reset_y - 4.0}] [expr {$event_x + 4.0}] [expr {$reset_y + 4.0}]
 
 # spine stages: stage k at column k, ordered along the column by the partition pins that they read
 set stage_pinned 0
@@ -96,6 +120,46 @@ for {set stage 0} {$stage < 4} {incr stage} {
   set middle [expr {($spine_y0 + $spine_y1) / 2}]
   incr stage_pinned [pin_in_rectangle $ordered [expr {$column_x0 + 4.0}] [expr {$middle - $band / 2}] \
     $column_x1 [expr {$middle + $band / 2}]]
+}
+
+# The egress head multiplexer and its gearbox are built beside the row FIFO, which the placer draws to
+# the column 0 stage that writes it. Each copy of their selects stands beside the column 0 registers of
+# the row slice that it selects, so that only the built beat crosses the stripe buffer to the port.
+set row_bits [dict create]
+foreach register [$block getInsts] {
+  if {[$register getPlacementStatus] eq "FIRM" && [regexp {^u_spine_reduce\.row_data\\?\[(\d+)\\?\]} [$register getName] -> bit]} {
+    dict set row_bits $bit [$register getLocation]
+  }
+}
+
+proc slice_centre {row_bits first count} {
+  set xs {}
+  set ys {}
+  for {set bit $first} {$bit < $first + $count} {incr bit} {
+    if {[dict exists $row_bits $bit]} {
+      lassign [dict get $row_bits $bit] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return ""
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+
+set select_pinned 0
+foreach register [registers_matching {^u_host_egress\.slice_(source|phase)\\?\[}] {
+  regexp {slice_(source|phase)\\?\[(\d+)\\?\]} [$register getName] -> kind index
+  if {$kind eq "source"} {
+    set place [slice_centre $row_bits [expr {32 * ($index / 9)}] 32]
+  } else {
+    set place [slice_centre $row_bits [expr {64 * ($index / 2)}] 64]
+  }
+  if {$place ne ""} {
+    pin $register {*}$place
+    incr select_pinned
+  }
 }
 
 # egress port side: the skid, the gearbox beat and their controls in rows east of the port registers,
@@ -121,11 +185,12 @@ proc pin_beside_loads {registers offset} {
 set egress_pinned 0
 foreach {pattern offset} {
   {^u_host_egress\.(skid_data|skid_desc|skid_start|skid_end)} 7.0
-  {^u_host_egress\.(skid_select|skid_valid|out_valid|out_start|out_lost|ready_late|was_valid|was_offered)} 10.0
+  {^u_host_egress\.(skid_select|skid_valid|out_valid|port_valid|out_start|out_lost|ready_late|was_valid|was_offered)} 10.0
   {^u_host_egress\.(beat_data|beat_desc|beat_start|beat_end)} 14.0
 } {
   incr egress_pinned [pin_beside_loads [registers_matching $pattern] $offset]
 }
 
 puts "clusters: $east_pinned registers at the east end ([format %.1f $east_width] um wide), $stage_pinned spine stage\
-  registers at their columns, $egress_pinned egress registers beside the dma_out ports"
+  registers at their columns, [llength $events] counter event registers midway, $select_pinned egress selects beside\
+  the row FIFO's input, $egress_pinned egress registers beside the dma_out ports"

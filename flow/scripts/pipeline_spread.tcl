@@ -289,11 +289,13 @@ proc clear_point {x y} {
 }
 set over_macros 0
 
-# chains: each starts at an unpinned register that is not the only copy of another
+# chains: each starts at an unpinned register that is not the only copy of another. The reset copies
+# are left to the placer, which puts each among the registers that it clears, because a copy pinned
+# halfway to the few pinned ones would stretch the reset net that it exists to shorten.
 set pinned 0
 set chains 0
 foreach inst [$block getInsts] {
-  if {![is_register $inst] || [$inst getPlacementStatus] eq "FIRM"} {
+  if {![is_register $inst] || [$inst getPlacementStatus] eq "FIRM" || [regexp {^u_clock_reset\.\w+_rst_n\M} [$inst getName]]} {
     continue
   }
   if {[dict exists $previous $inst] && [llength [dict get $next [dict get $previous $inst]]] == 1} {

@@ -4,10 +4,26 @@ module clock_reset (
   input  logic scan_mode,
   output logic cfg_clk,
   output logic cfg_clk_out,
-  output logic core_rst_sync_n,
-  output logic cfg_rst_sync_n
+
+  output logic csr_core_rst_n,
+  output logic ingress_rst_n,
+  output logic stripe_rst_n,
+  output logic encoder_rst_n,
+  output logic receive_rst_n,
+  output logic tracker_rst_n,
+  output logic coef_core_rst_n,
+  output logic decode_rst_n,
+  output logic egress_rst_n,
+
+  output logic csr_cfg_rst_n,
+  output logic coef_cfg_rst_n,
+
+  output logic dma_port_rst_n,
+  output logic axil_port_rst_n
 );
 
+  logic core_rst_sync_n;
+  logic cfg_rst_sync_n;
   logic cfg_phase;
 
   ecte_reset_sync u_core_reset (
@@ -17,18 +33,10 @@ module clock_reset (
     .rst_n_out (core_rst_sync_n)
   );
 
-  // the cfg reset is released on core_clk, so its release reaches the cfg flops as a
-  // core-to-cfg path of one core period, and the first cfg cycle after it is a full one
-  ecte_reset_sync u_cfg_reset (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (scan_mode),
-    .rst_n_out (cfg_rst_sync_n)
-  );
-
-  // the gate stays open during reset, so cfg flops get the edges they clear on
+  // The gate stays open while the core reset is asserted, so cfg_clk rises at every core_clk edge
+  // and the cfg synchronizer and every cfg flop get the edges they clear on.
   always_ff @(posedge core_clk) begin
-    if (!cfg_rst_sync_n)
+    if (!core_rst_sync_n)
       cfg_phase <= 1'b1;
     else
       cfg_phase <= ~cfg_phase;
@@ -42,5 +50,51 @@ module clock_reset (
   );
 
   assign cfg_clk_out = cfg_clk;
+
+  // the cfg reset is released on cfg_clk, so its copies are cfg-to-cfg paths of a whole cfg period
+  ecte_reset_sync u_cfg_reset (
+    .clk       (cfg_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (scan_mode),
+    .rst_n_out (cfg_rst_sync_n)
+  );
+
+  // The ready and valid outputs of the top's ports are masked by synchronizers of their own, placed
+  // beside them, because no copy can reach the west edge in the first cycle of a reset. They release
+  // before any unit behind a port leaves reset, so at release the handshake flops alone decide.
+  ecte_reset_sync u_dma_port_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (scan_mode),
+    .rst_n_out (dma_port_rst_n)
+  );
+
+  ecte_reset_sync u_axil_port_reset (
+    .clk       (cfg_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (scan_mode),
+    .rst_n_out (axil_port_rst_n)
+  );
+
+  // One registered copy of the synchronized reset per unit, each placed near its unit, so that no
+  // reset net crosses the die in the cycle in which it is used. Every copy of a domain is one register
+  // deep, so all units of the domain enter and leave reset at the same edge.
+  always_ff @(posedge core_clk) begin
+    csr_core_rst_n <= core_rst_sync_n;
+    ingress_rst_n <= core_rst_sync_n;
+    stripe_rst_n <= core_rst_sync_n;
+    encoder_rst_n <= core_rst_sync_n;
+    receive_rst_n <= core_rst_sync_n;
+    tracker_rst_n <= core_rst_sync_n;
+    coef_core_rst_n <= core_rst_sync_n;
+    decode_rst_n <= core_rst_sync_n;
+    egress_rst_n <= core_rst_sync_n;
+  end
+
+  // the cfg copies run on cfg_clk, so each has a whole cfg period to reach its loads
+  always_ff @(posedge cfg_clk) begin
+    csr_cfg_rst_n <= cfg_rst_sync_n;
+    coef_cfg_rst_n <= cfg_rst_sync_n;
+  end
 
 endmodule

@@ -3,6 +3,7 @@ module csr (
   input  logic        cfg_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        port_rst_n,
 
   input  logic        axil_awvalid,
   output logic        axil_awready,
@@ -59,13 +60,25 @@ module csr (
   logic [31:0]         read_value;
   logic [COUNTERS-1:0] clear_request;
   logic                clear_seen;
-  logic [COUNTERS-1:0] event_pending;
-  logic [31:0]         counter [COUNTERS];
+  logic [COUNTERS-1:0] event_low;
+  logic [COUNTERS-1:0] event_high;
+  logic [COUNTERS-1:0] counter_clear;
+  logic [COUNTERS-1:0] low_step;
+  logic [COUNTERS-1:0] high_step;
+  logic [15:0]         counter_low [COUNTERS];
+  logic [15:0]         counter_high [COUNTERS];
+  logic [COUNTERS-1:0] low_full;
+  logic [COUNTERS-1:0] high_full;
   logic [23:0]         timeout_value;
+  logic                write_response;
+  logic                read_response;
 
-  assign axil_awready = write_accept;
-  assign axil_wready = write_accept;
-  assign axil_arready = read_accept;
+  // the handshake flops clear at the second cfg edge of a reset, so the port reset masks them first
+  assign axil_awready = write_accept & port_rst_n;
+  assign axil_wready = write_accept & port_rst_n;
+  assign axil_bvalid = write_response & port_rst_n;
+  assign axil_arready = read_accept & port_rst_n;
+  assign axil_rvalid = read_response & port_rst_n;
   assign axil_bresp = 2'b00;
   assign axil_rresp = 2'b00;
 
@@ -74,14 +87,14 @@ module csr (
     if (!cfg_rst_n) begin
       write_accept <= 1'b0;
       write_busy <= 1'b0;
-      axil_bvalid <= 1'b0;
+      write_response <= 1'b0;
     end else begin
-      write_accept <= axil_awvalid && axil_wvalid && !write_accept && !write_busy && !axil_bvalid;
+      write_accept <= axil_awvalid && axil_wvalid && !write_accept && !write_busy && !write_response;
       write_busy <= write_accept;
       if (write_busy)
-        axil_bvalid <= 1'b1;
+        write_response <= 1'b1;
       else if (axil_bready)
-        axil_bvalid <= 1'b0;
+        write_response <= 1'b0;
     end
   end
 
@@ -138,14 +151,14 @@ module csr (
     if (!cfg_rst_n) begin
       read_accept <= 1'b0;
       read_busy <= 1'b0;
-      axil_rvalid <= 1'b0;
+      read_response <= 1'b0;
     end else begin
-      read_accept <= axil_arvalid && !read_accept && !read_busy && !axil_rvalid;
+      read_accept <= axil_arvalid && !read_accept && !read_busy && !read_response;
       read_busy <= read_accept;
       if (read_busy)
-        axil_rvalid <= 1'b1;
+        read_response <= 1'b1;
       else if (axil_rready)
-        axil_rvalid <= 1'b0;
+        read_response <= 1'b0;
     end
   end
 
@@ -166,7 +179,7 @@ module csr (
       read_value = {23'd0, egress_stalled, credit_empty};
     for (int index = 0; index < COUNTERS; index++) begin
       if (read_addr == COUNTER_BASE + 10'(index))
-        read_value = counter[index];
+        read_value = {counter_high[index], counter_low[index]};
     end
   end
 
@@ -177,13 +190,10 @@ module csr (
       axil_rdata <= read_value;
   end
 
-  // the timeout goes to the far end of the spine, so it is registered again on core_clk
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n)
-      timeout <= 24'h004000;
-    else
-      timeout <= timeout_value;
-  end
+  // The timeout goes to the far end of the spine, so it is registered again on core_clk. It has no
+  // reset, because it copies the cfg register, which is reset, long before any timer runs.
+  always_ff @(posedge core_clk)
+    timeout <= timeout_value;
 
   // counters run on core_clk, a write clears one for a single core cycle
   always_ff @(posedge cfg_clk) begin
@@ -197,23 +207,53 @@ module csr (
 
   // writes are three cfg cycles apart at least, so one edge detector serves all counters
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n)
       clear_seen <= 1'b0;
-      event_pending <= '0;
-    end else begin
+    else
       clear_seen <= |clear_request;
-      event_pending <= {event_dma_error, event_sent, event_discard, event_lost, event_rebuilt, event_rx_bad, event_rx_good};
-    end
   end
 
+  // Events from the east end cross half the die into these registers and the other half into the
+  // counters. Each event is registered twice, once for each counter half, to halve the load at the
+  // end of the long wire. They have no reset, because every event source is cleared in the first
+  // cycles of a reset, long before the counters leave it.
+  always_ff @(posedge core_clk) begin
+    event_low <= {event_dma_error, event_sent, event_discard, event_lost, event_rebuilt, event_rx_bad, event_rx_good};
+    event_high <= {event_dma_error, event_sent, event_discard, event_lost, event_rebuilt, event_rx_bad, event_rx_good};
+  end
+
+  // Each counter is two 16-bit halves. The carry into the high half is the registered flag that the
+  // low half is all ones, so an event enables both halves without a 32-bit carry chain behind it, and
+  // the two halves always read as one exact count.
   for (genvar index = 0; index < COUNTERS; index++) begin : gen_counter
+    assign counter_clear[index] = clear_request[index] && !clear_seen;
+    assign low_step[index] = event_low[index] && !(low_full[index] && high_full[index]);
+    assign high_step[index] = event_high[index] && low_full[index] && !high_full[index];
+
     always_ff @(posedge core_clk) begin
-      if (!core_rst_n)
-        counter[index] <= 32'd0;
-      else if (clear_request[index] && !clear_seen)
-        counter[index] <= {31'd0, event_pending[index]};
-      else if (event_pending[index] && (counter[index] != 32'hffff_ffff))
-        counter[index] <= counter[index] + 32'd1;
+      if (!core_rst_n) begin
+        counter_low[index] <= 16'd0;
+        low_full[index] <= 1'b0;
+      end else if (counter_clear[index]) begin
+        counter_low[index] <= {15'd0, event_low[index]};
+        low_full[index] <= 1'b0;
+      end else if (low_step[index]) begin
+        counter_low[index] <= counter_low[index] + 16'd1;
+        low_full[index] <= (counter_low[index] == 16'hfffe);
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        counter_high[index] <= 16'd0;
+        high_full[index] <= 1'b0;
+      end else if (counter_clear[index]) begin
+        counter_high[index] <= 16'd0;
+        high_full[index] <= 1'b0;
+      end else if (high_step[index]) begin
+        counter_high[index] <= counter_high[index] + 16'd1;
+        high_full[index] <= (counter_high[index] == 16'hfffe);
+      end
     end
   end
 

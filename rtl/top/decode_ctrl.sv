@@ -78,6 +78,7 @@ module decode_ctrl (
   logic [62:0]     desc_hold;
 
   logic [META_STAGES-1:0]  issue_history;
+  logic [COLUMNS-1:0]      column_valid;
   logic [4:0]              column_row [COLUMNS];
   logic [7:0]              issue_use;
   logic [7:0]              issue_free;
@@ -157,7 +158,7 @@ module decode_ctrl (
   assign issue_use = (issue && !source_lost) ? source_use : 8'd0;
   assign issue_free = (issue && issue_last) ? source_arrived : 8'd0;
 
-  // one valid line serves the command columns and the metadata stages
+  // valid line of the metadata stages, which stay at the east end
   always_ff @(posedge clk) begin
     if (!rst_n)
       issue_history <= '0;
@@ -165,10 +166,17 @@ module decode_ctrl (
       issue_history <= {issue_history[META_STAGES-2:0], issue};
   end
 
+  // The command stages travel west with the command, one column a cycle, and stage k drives column
+  // 3-k. The valid and flag stages have no reset, because a reset from the east end would not reach
+  // column 0 in one cycle. Their inputs are low from the first edge of a reset, so they are clear
+  // after at most four edges, long before the decode control leaves reset.
   always_ff @(posedge clk) begin
+    column_valid[0] <= issue;
     column_row[0] <= source_row;
-    for (int stage = 1; stage < COLUMNS; stage++)
+    for (int stage = 1; stage < COLUMNS; stage++) begin
+      column_valid[stage] <= column_valid[stage-1];
       column_row[stage] <= column_row[stage-1];
+    end
   end
 
   for (genvar rail = 0; rail < 8; rail++) begin : gen_rail
@@ -179,18 +187,11 @@ module decode_ctrl (
     logic [15:0]     coef_chain [DEPTH];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        for (int stage = 0; stage < DEPTH; stage++) begin
-          use_chain[stage] <= 1'b0;
-          free_chain[stage] <= 1'b0;
-        end
-      end else begin
-        use_chain[0] <= issue_use[rail];
-        free_chain[0] <= issue_free[rail];
-        for (int stage = 1; stage < DEPTH; stage++) begin
-          use_chain[stage] <= use_chain[stage-1];
-          free_chain[stage] <= free_chain[stage-1];
-        end
+      use_chain[0] <= issue_use[rail];
+      free_chain[0] <= issue_free[rail];
+      for (int stage = 1; stage < DEPTH; stage++) begin
+        use_chain[stage] <= use_chain[stage-1];
+        free_chain[stage] <= free_chain[stage-1];
       end
     end
 
@@ -216,7 +217,7 @@ module decode_ctrl (
         coef_chain[stage] <= coef_chain[stage-1];
     end
 
-    assign cmd_valid[rail] = issue_history[DEPTH-1];
+    assign cmd_valid[rail] = column_valid[DEPTH-1];
     assign cmd_row[rail] = column_row[DEPTH-1];
     assign cmd_use[rail] = use_chain[DEPTH-1];
     assign cmd_free[rail] = free_chain[DEPTH-1];

@@ -61,8 +61,19 @@ module ecte_top (
 );
 
   logic                 cfg_clk;
-  logic                 core_rst_sync_n;
-  logic                 cfg_rst_sync_n;
+  logic                 csr_core_rst_n;
+  logic                 ingress_rst_n;
+  logic                 stripe_rst_n;
+  logic                 encoder_rst_n;
+  logic                 receive_rst_n;
+  logic                 tracker_rst_n;
+  logic                 coef_core_rst_n;
+  logic                 decode_rst_n;
+  logic                 egress_rst_n;
+  logic                 csr_cfg_rst_n;
+  logic                 coef_cfg_rst_n;
+  logic                 dma_port_rst_n;
+  logic                 axil_port_rst_n;
 
   logic                 rx_enable;
   logic                 active_bank;
@@ -185,16 +196,28 @@ module ecte_top (
     .scan_mode       (scan_mode),
     .cfg_clk         (cfg_clk),
     .cfg_clk_out     (cfg_clk_out),
-    .core_rst_sync_n (core_rst_sync_n),
-    .cfg_rst_sync_n  (cfg_rst_sync_n)
+    .csr_core_rst_n  (csr_core_rst_n),
+    .ingress_rst_n   (ingress_rst_n),
+    .stripe_rst_n    (stripe_rst_n),
+    .encoder_rst_n   (encoder_rst_n),
+    .receive_rst_n   (receive_rst_n),
+    .tracker_rst_n   (tracker_rst_n),
+    .coef_core_rst_n (coef_core_rst_n),
+    .decode_rst_n    (decode_rst_n),
+    .egress_rst_n    (egress_rst_n),
+    .csr_cfg_rst_n   (csr_cfg_rst_n),
+    .coef_cfg_rst_n  (coef_cfg_rst_n),
+    .dma_port_rst_n  (dma_port_rst_n),
+    .axil_port_rst_n (axil_port_rst_n)
   );
 
   // control registers
   csr u_csr (
     .cfg_clk         (cfg_clk),
-    .cfg_rst_n       (cfg_rst_sync_n),
+    .cfg_rst_n       (csr_cfg_rst_n),
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_sync_n),
+    .core_rst_n      (csr_core_rst_n),
+    .port_rst_n      (axil_port_rst_n),
     .axil_awvalid    (axil_awvalid),
     .axil_awready    (axil_awready),
     .axil_awaddr     (axil_awaddr[11:2]),
@@ -235,7 +258,8 @@ module ecte_top (
   // transmit
   host_ingress u_host_ingress (
     .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (ingress_rst_n),
+    .port_rst_n      (dma_port_rst_n),
     .dma_in_valid    (dma_in_valid),
     .dma_in_ready    (dma_in_ready),
     .dma_in_data     (dma_in_data),
@@ -257,7 +281,7 @@ module ecte_top (
 
   stripe_buffer u_stripe_buffer (
     .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
+    .rst_n      (stripe_rst_n),
     .write_en   (buffer_wen),
     .write_addr (buffer_waddr),
     .write_data (buffer_wdata),
@@ -268,7 +292,7 @@ module ecte_top (
 
   parity_encoder u_parity_encoder (
     .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (encoder_rst_n),
     .scan_en      (scan_en),
     .message_done (message_done),
     .message_free (message_free),
@@ -293,7 +317,7 @@ module ecte_top (
   // receive
   frag_tracker u_tracker (
     .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
+    .rst_n          (tracker_rst_n),
     .arr_valid      (arr_valid),
     .arr_ready      (arr_ready),
     .arr_seq        (arr_seq),
@@ -326,9 +350,9 @@ module ecte_top (
 
   coef_table u_coef_table (
     .cfg_clk    (cfg_clk),
-    .cfg_rst_n  (cfg_rst_sync_n),
+    .cfg_rst_n  (coef_cfg_rst_n),
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_sync_n),
+    .core_rst_n (coef_core_rst_n),
     .write_en   (coef_write),
     .write_addr (coef_addr),
     .write_data (coef_data),
@@ -340,7 +364,7 @@ module ecte_top (
 
   decode_ctrl u_decode_ctrl (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (decode_rst_n),
     .grant_valid   (grant_valid),
     .grant_ready   (grant_ready),
     .grant_lost    (grant_lost),
@@ -379,7 +403,6 @@ module ecte_top (
 
   spine_reduce u_spine_reduce (
     .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
     .scan_en    (scan_en),
     .meta_valid (meta_valid),
     .meta_first (meta_first),
@@ -402,7 +425,8 @@ module ecte_top (
 
   host_egress u_host_egress (
     .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (egress_rst_n),
+    .port_rst_n    (dma_port_rst_n),
     .scan_en       (scan_en),
     .row_valid     (row_valid),
     .row_first     (row_first),
@@ -424,7 +448,7 @@ module ecte_top (
 
   // static control crosses the spine one column a cycle
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n)
+    if (!receive_rst_n)
       column_rx_enable <= 4'd0;
     else
       column_rx_enable <= {column_rx_enable[2:0], rx_enable};
@@ -462,7 +486,7 @@ module ecte_top (
         .WIDTH (93)
       ) u_slice (
         .clk       (core_clk),
-        .rst_n     (core_rst_sync_n),
+        .rst_n     (receive_rst_n),
         .scan_en   (scan_en),
         .in_valid  (valid[hop]),
         .in_ready  (ready[hop]),
@@ -473,7 +497,7 @@ module ecte_top (
       );
 
       always_ff @(posedge core_clk) begin
-        if (!core_rst_sync_n) begin
+        if (!receive_rst_n) begin
           full_stage <= 1'b0;
           free_valid_stage <= 1'b0;
         end else begin
@@ -948,11 +972,11 @@ module ecte_top (
   // a grant that finds the decode and the egress empty puts beat 0 on the host port at edge 11
   // and beat 1 at edge 12, which bounds the first rebuilt word to 12 cycles. the delays are
   // nested in steps of six because the simulator builds long $past lines slowly
-  rebuild_latency_front : assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+  rebuild_latency_front : assert property (@(posedge core_clk) disable iff (!egress_rst_n || !dma_port_rst_n)
     $past($past(grant_valid && grant_ready && !grant_lost && decode_idle && egress_idle, 6), 5)
     |-> (dma_out_valid && dma_out_start));
 
-  rebuild_latency_back : assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+  rebuild_latency_back : assert property (@(posedge core_clk) disable iff (!egress_rst_n || !dma_port_rst_n)
     ($past($past(grant_valid && grant_ready && !grant_lost && decode_idle && egress_idle, 6), 6) && $past(dma_out_ready))
     |-> (dma_out_valid && !dma_out_start));
 

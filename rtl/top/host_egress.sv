@@ -1,6 +1,7 @@
 module host_egress (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          port_rst_n,
   input  logic          scan_en,
 
   input  logic          row_valid,
@@ -25,7 +26,7 @@ module host_egress (
 
   localparam int DEPTH = 8;
   localparam int SLICES = 16;
-  localparam int ROW_SLICES = 24;
+  localparam int HEAD_SLICES = 48;
 
   typedef struct packed {
     logic          first;
@@ -52,8 +53,8 @@ module host_egress (
   logic [DEPTH-1:0] read_select;
   logic [DEPTH-1:0] read_select_next;
   logic             empty;
-  logic [ROW_SLICES-1:0][DEPTH-1:0] slice_select;
-  logic [ROW_SLICES-1:0] slice_empty;
+  logic [DEPTH:0]   source_next;
+  logic [HEAD_SLICES-1:0][DEPTH:0] slice_source;
   logic             head_valid;
 
   upper_t           held;
@@ -84,6 +85,7 @@ module host_egress (
   logic             push;
 
   logic             out_valid;
+  logic             port_valid;
   logic             skid_valid;
   logic [SLICES:0]  skid_select;
   logic             offer;
@@ -131,8 +133,10 @@ module host_egress (
     assign stored[entry] = value;
   end
 
-  // the read select is one-hot and the empty flag registered, so the head multiplexer is driven
-  // from flops, and each 64-bit slice of the row has its own copy of both
+  // The head multiplexer is driven by a registered one-hot source, the FIFO entry to read or the
+  // incoming row when the FIFO is empty, with a copy for every 32-bit slice of the row. The head is
+  // built beside the FIFO and its beat crosses the stripe buffer in the same cycle, so the selects
+  // drive the multiplexer through no gate and a small load.
   always_comb begin
     head_flags = empty ? {incoming.first, incoming.last, incoming.lost} : 3'b000;
     for (int entry = 0; entry < DEPTH; entry++) begin
@@ -141,12 +145,12 @@ module host_egress (
     end
   end
 
-  for (genvar slice = 0; slice < ROW_SLICES; slice++) begin : gen_head
+  for (genvar slice = 0; slice < HEAD_SLICES; slice++) begin : gen_head
     always_comb begin
-      head_data[64*slice +: 64] = slice_empty[slice] ? incoming.data[64*slice +: 64] : 64'd0;
+      head_data[32*slice +: 32] = slice_source[slice][DEPTH] ? incoming.data[32*slice +: 32] : 32'd0;
       for (int entry = 0; entry < DEPTH; entry++) begin
-        if (!slice_empty[slice] && slice_select[slice][entry])
-          head_data[64*slice +: 64] = head_data[64*slice +: 64] | stored[entry].data[64*slice +: 64];
+        if (slice_source[slice][entry])
+          head_data[32*slice +: 32] = head_data[32*slice +: 32] | stored[entry].data[32*slice +: 32];
       end
     end
   end
@@ -163,6 +167,7 @@ module host_egress (
   assign take = load && (phase != 2'd2);
   assign count_next = count + {3'd0, row_valid} - {3'd0, take};
   assign read_select_next = take ? {read_select[DEPTH-2:0], read_select[DEPTH-1]} : read_select;
+  assign source_next = (count_next == 4'd0) ? {1'b1, {DEPTH{1'b0}}} : {1'b0, read_select_next};
 
   always_comb begin
     phase_next = phase;
@@ -182,8 +187,7 @@ module host_egress (
       empty <= 1'b1;
       write_ptr <= 3'd0;
       read_select <= {{(DEPTH-1){1'b0}}, 1'b1};
-      slice_empty <= '1;
-      slice_select <= {ROW_SLICES{{{(DEPTH-1){1'b0}}, 1'b1}}};
+      slice_source <= {HEAD_SLICES{1'b1, {DEPTH{1'b0}}}};
       phase <= 2'd0;
       slice_phase <= '0;
       edge_phase <= 2'd0;
@@ -194,8 +198,7 @@ module host_egress (
       empty <= (count_next == 4'd0);
       write_ptr <= write_ptr + {2'd0, row_valid};
       read_select <= read_select_next;
-      slice_empty <= {ROW_SLICES{count_next == 4'd0}};
-      slice_select <= {ROW_SLICES{read_select_next}};
+      slice_source <= {HEAD_SLICES{source_next}};
       phase <= phase_next;
       slice_phase <= {SLICES{phase_next}};
       edge_phase <= phase_next;
@@ -277,17 +280,20 @@ module host_egress (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dma_out_valid <= 1'b0;
+      port_valid <= 1'b0;
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
       skid_select <= '0;
     end else begin
-      dma_out_valid <= out_load || !out_free;
+      port_valid <= out_load || !out_free;
       out_valid <= out_load || !out_free;
       skid_valid <= skid_next;
       skid_select <= {(SLICES+1){skid_next}};
     end
   end
+
+  // the valid flop clears at the second edge of a reset, so the port reset masks it before that
+  assign dma_out_valid = port_valid & port_rst_n;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_next
     assign next_data[64*slice +: 64] = skid_select[slice] ? skid_data[64*slice +: 64] : beat_data[64*slice +: 64];

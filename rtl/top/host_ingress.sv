@@ -1,6 +1,7 @@
 module host_ingress (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
 
   input  logic              dma_in_valid,
   output logic              dma_in_ready,
@@ -43,6 +44,7 @@ module host_ingress (
   logic          first_beat;
   logic          last_beat;
   logic          accept;
+  logic          ready;
   logic          first_next;
   logic [2:0]    owned;
   logic [2:0]    owned_next;
@@ -92,6 +94,9 @@ module host_ingress (
   // message slots held by the ingress or the encoder
   assign owned_next = owned - {2'b00, message_free} + {2'b00, take & first_beat};
 
+  // the ready flop clears at the second edge of a reset, so the port reset masks it before that
+  assign dma_in_ready = ready & port_rst_n;
+
   // the next beat is beat 0 when nothing is taken at beat 0, or when beat 47 is taken. ready
   // and take are the only flops that see the port's valid
   assign accept = dma_in_valid & dma_in_ready;
@@ -100,10 +105,10 @@ module host_ingress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owned <= 3'd0;
-      dma_in_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       owned <= owned_next;
-      dma_in_ready <= !first_next || (owned_next != 3'd4);
+      ready <= !first_next || (owned_next != 3'd4);
     end
   end
 
@@ -159,7 +164,7 @@ module host_ingress (
     end
   end
 
-  ready_low_at_beat0 : assert property (@(posedge clk) disable iff (!rst_n) !dma_in_ready |-> ((phase_next == 2'd0) && (pair_next == 4'd0)));
+  ready_low_at_beat0 : assert property (@(posedge clk) disable iff (!rst_n) !ready |-> ((phase_next == 2'd0) && (pair_next == 4'd0)));
   ready_holds_room : assert property (@(posedge clk) disable iff (!rst_n) !(take && first_beat && (owned - {2'b00, message_free}) == 3'd4));
 
 endmodule

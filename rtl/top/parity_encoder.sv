@@ -39,9 +39,10 @@ module parity_encoder (
   logic                     read_start;
   logic [7:0]               read_rails;
   logic                     data_valid;
-  logic                     data_start;
-  logic [7:0]               data_rails;
-  logic [7:0][255:0]        row_word;
+  logic [7:0]               data_rail_valid;
+  logic [7:0]               data_rail_start;
+  logic [5:0][255:0]        data_word;
+  logic [1:0][255:0]        parity_word;
   logic [COLUMNS-1:0]       column_enable;
   logic [COLUMNS-2:0]       column_valid;
   logic [COLUMNS-1:0]       column_clk;
@@ -70,7 +71,9 @@ module parity_encoder (
     end
   end
 
-  // fragment credits, returned west one column a cycle
+  // Fragment credits, returned west one column a cycle. The return stages and the valid stages east
+  // span the spine and have no reset. Their inputs are low from the first edge of a reset, so they
+  // are clear after at most four edges, long before the encoder leaves reset.
   for (genvar rail = 0; rail < 8; rail++) begin : gen_credit
     localparam int COLUMN = rail % COLUMNS;
 
@@ -78,12 +81,8 @@ module parity_encoder (
     logic [1:0]      count;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        return_chain <= '0;
-      end else begin
-        return_chain <= return_chain >> 1;
-        return_chain[COLUMN] <= enc_credit[rail];
-      end
+      return_chain <= return_chain >> 1;
+      return_chain[COLUMN] <= enc_credit[rail];
     end
 
     always_ff @(posedge clk) begin
@@ -105,45 +104,47 @@ module parity_encoder (
     if (!rst_n) begin
       read_valid <= 1'b0;
       data_valid <= 1'b0;
+      data_rail_valid <= 8'd0;
+      data_rail_start <= 8'd0;
     end else begin
       read_valid <= busy;
       data_valid <= read_valid;
+      data_rail_valid <= {8{read_valid}} & read_rails;
+      data_rail_start <= {8{read_valid & read_start}} & read_rails;
     end
   end
 
   always_ff @(posedge clk) begin
     read_start <= (row == 5'd0);
     read_rails <= rail_enable;
-    data_start <= read_start;
-    data_rails <= read_rails;
   end
 
   assign buffer_ren = read_valid;
 
-  // p6 is the sum of the data words, p7 the sum of 2^i times word i
+  // spine stages east, one register per column
+  assign column_enable = {column_valid, data_valid};
+
+  // stage 0 of the data rails holds the words as read
+  always_ff @(posedge column_clk[0])
+    data_word <= buffer_rdata;
+
+  // p6 is the sum of the data words, p7 the sum of 2^i times word i. The parity rails sit in columns 2
+  // and 3, so their words are first registered at stage 1, and the parity is taken from stage 0 rather
+  // than from the SRAM read, whose data arrive a third of the way into the cycle.
   always_comb begin
-    for (int rail = 0; rail < 6; rail++)
-      row_word[rail] = buffer_rdata[256*rail +: 256];
     for (int byte_index = 0; byte_index < 32; byte_index++) begin
-      row_word[6][8*byte_index +: 8] = 8'h00;
-      row_word[7][8*byte_index +: 8] = 8'h00;
+      parity_word[0][8*byte_index +: 8] = 8'h00;
+      parity_word[1][8*byte_index +: 8] = 8'h00;
       for (int rail = 0; rail < 6; rail++) begin
-        row_word[6][8*byte_index +: 8] = row_word[6][8*byte_index +: 8] ^ buffer_rdata[256*rail + 8*byte_index +: 8];
-        row_word[7][8*byte_index +: 8] = row_word[7][8*byte_index +: 8]
-                                       ^ ecte_pkg::gf_mul(buffer_rdata[256*rail + 8*byte_index +: 8], 8'(1 << rail));
+        parity_word[0][8*byte_index +: 8] = parity_word[0][8*byte_index +: 8] ^ data_word[rail][8*byte_index +: 8];
+        parity_word[1][8*byte_index +: 8] = parity_word[1][8*byte_index +: 8]
+                                          ^ ecte_pkg::gf_mul(data_word[rail][8*byte_index +: 8], 8'(1 << rail));
       end
     end
   end
 
-  // spine stages east, one register per column
-  assign column_enable = {column_valid, data_valid};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      column_valid <= '0;
-    else
-      column_valid <= column_enable[COLUMNS-2:0];
-  end
+  always_ff @(posedge clk)
+    column_valid <= column_enable[COLUMNS-2:0];
 
   for (genvar column = 0; column < COLUMNS; column++) begin : gen_column
     logic [87:0] header;
@@ -171,32 +172,34 @@ module parity_encoder (
     logic [COLUMN:0] start_chain;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        valid_chain <= '0;
-        start_chain <= '0;
-      end else begin
-        valid_chain <= valid_chain << 1;
-        start_chain <= start_chain << 1;
-        valid_chain[0] <= data_valid & data_rails[rail];
-        start_chain[0] <= data_valid & data_start & data_rails[rail];
-      end
+      valid_chain <= valid_chain << 1;
+      start_chain <= start_chain << 1;
+      valid_chain[0] <= data_rail_valid[rail];
+      start_chain[0] <= data_rail_start[rail];
     end
 
-    for (genvar stage = 0; stage <= COLUMN; stage++) begin : gen_stage
+    for (genvar stage = 1; stage <= COLUMN; stage++) begin : gen_stage
       logic [255:0] word;
 
-      if (stage == 0) begin : gen_head
-        always_ff @(posedge column_clk[stage])
-          word <= row_word[rail];
-      end else begin : gen_next
+      if (stage > 1) begin : gen_next
         always_ff @(posedge column_clk[stage])
           word <= gen_stage[stage-1].word;
+      end else if (rail < 6) begin : gen_data
+        always_ff @(posedge column_clk[stage])
+          word <= data_word[rail];
+      end else begin : gen_parity
+        always_ff @(posedge column_clk[stage])
+          word <= parity_word[rail-6];
       end
     end
 
     assign enc_valid[rail] = valid_chain[COLUMN];
     assign enc_start[rail] = start_chain[COLUMN];
-    assign enc_data[rail] = gen_stage[COLUMN].word;
+    if (COLUMN == 0) begin : gen_column_zero
+      assign enc_data[rail] = data_word[rail];
+    end else begin : gen_column_east
+      assign enc_data[rail] = gen_stage[COLUMN].word;
+    end
     assign {enc_desc[rail], enc_epoch[rail], enc_seq[rail]} = gen_column[COLUMN].header;
   end
 

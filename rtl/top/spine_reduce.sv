@@ -1,6 +1,5 @@
 module spine_reduce (
   input  logic              clk,
-  input  logic              rst_n,
   input  logic              scan_en,
 
   input  logic              meta_valid,
@@ -60,15 +59,12 @@ module spine_reduce (
   logic [255:0]      sum_b0;
   logic [5:0][255:0] lane_word;
 
-  // stage valid, clocks gated per column while no row passes
+  // Stage valid, clocks gated per column while no row passes. The valid stages span the spine and have
+  // no reset. meta_valid is low from the first edge of a reset, so they are clear after four edges.
   assign stage_enable = {meta_valid, stage_valid[3:1]};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      stage_valid <= 4'd0;
-    else
-      stage_valid <= stage_enable;
-  end
+  always_ff @(posedge clk)
+    stage_valid <= stage_enable;
 
   for (genvar column = 0; column < 4; column++) begin : gen_gate
     ecte_clock_gate u_gate (
