@@ -201,8 +201,8 @@ Reset requirements
 * A core reset drops the message in progress on either DMA stream. The DMA engine must restart a
   message on dma_in from beat 0 and discard a message that was partly returned on dma_out. The
   AXI4-Lite master must abandon any transaction in progress, for which no response will come.
-* Every port accepts its first transfer at the fifth or sixth edge of its clock after its reset
-  input rises. rail_rx_ready stays low after a core reset until software sets rx_enable.
+* The rail ports accept their first transfer at the fifth or sixth edge of the rail clock after the
+  reset input rises, and the DMA and AXI4-Lite ports at the sixth or seventh edge of their clock. rail_rx_ready stays low after a core reset until software sets rx_enable.
 
 Software bring-up
 -----------------
