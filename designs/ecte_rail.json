@@ -74,7 +74,8 @@
       "+test=control",
       "+test=transmit",
       "+test=review",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,7 @@
 BENCH_DIR = $(BUILD)/bench
 BENCH_SEED ?= 1
 BENCH_PERIOD = +period_ns=0.7092
-BENCH_RUNS = workload patterns errors backpressure rx_reset tx_reset core_reset control transmit review protocol
+BENCH_RUNS = workload patterns errors backpressure rx_reset tx_reset core_reset control transmit review protocol registers
 
 BENCH_RTL = rtl/common/ecte_pkg.sv $(filter-out rtl/common/ecte_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
   $(sort $(wildcard rtl/rail/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/models/*.v))

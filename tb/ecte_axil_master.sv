@@ -32,6 +32,7 @@ module ecte_axil_master (
     bit write;
     bit [11:0] address;
     bit [31:0] data;
+    bit [3:0] strobe;
     int id;
   } request_t;
 
@@ -47,6 +48,7 @@ module ecte_axil_master (
   int address_delay = 0;
   int data_delay = 0;
   bit skew = 0;
+  int response_hold = 0;
   bit restart = 0;
   int edges = 0;
 
@@ -64,11 +66,12 @@ module ecte_axil_master (
     rready = 1'b0;
   end
 
-  function automatic int post(bit write, bit [11:0] address, bit [31:0] data);
+  function automatic int post(bit write, bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hf);
     request_t request;
     request.write = write;
     request.address = address;
     request.data = data;
+    request.strobe = strobe;
     request.id = next_id;
     next_id++;
     requests.push_back(request);
@@ -89,6 +92,10 @@ module ecte_axil_master (
     void'(post(1, address, data));
   endtask
 
+  task automatic write_strobe(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
+    void'(post(1, address, data, strobe));
+  endtask
+
   task automatic write_flush();
     if (next_id > 0)
       wait_done(next_id - 1);
@@ -105,8 +112,8 @@ module ecte_axil_master (
     done[id] = 1;
   endfunction
 
-  function automatic void written(bit [11:0] address, bit [31:0] data);
-    if (address == 12'h000) begin
+  function automatic void written(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
+    if (address[11:2] == 10'h000 && strobe[0]) begin
       if (data[0])
         rx_enable_model = 1;
       else if (rx_enable_model) begin
@@ -145,8 +152,14 @@ module ecte_axil_master (
       rready <= 1'b0;
       bready <= 1'b0;
     end else begin
-      bready <= 1'b1;
-      rready <= 1'b1;
+      // with response_hold at N, bready and rready are each high at random in about one cycle of N + 1
+      if (response_hold > 0) begin
+        bready <= ($urandom_range(response_hold) == 0);
+        rready <= ($urandom_range(response_hold) == 0);
+      end else begin
+        bready <= 1'b1;
+        rready <= 1'b1;
+      end
       if (bvalid && bready) begin
         if (bresp !== 2'b00)
           fail($sformatf("axil write response %b", bresp), $realtime);
@@ -173,7 +186,7 @@ module ecte_axil_master (
         if (data_delay > 0)
           data_delay--;
         if (address_done && data_done) begin
-          written(current.address, current.data);
+          written(current.address, current.data, current.strobe);
           response_ids.push_back(current.id);
           busy = 0;
         end
@@ -207,7 +220,7 @@ module ecte_axil_master (
         awaddr <= current.address;
         awprot <= 3'($urandom());
         wdata <= current.data;
-        wstrb <= 4'hf;
+        wstrb <= current.strobe;
         awvalid <= (address_delay == 0);
         wvalid <= (data_delay == 0);
       end else begin

@@ -23,6 +23,7 @@ module ecte_tb;
 
   // clocks
   real core_period_ns = 0.7092;
+  real core_period_actual = 0.7092;
   longint core_half_ps = 355;
   logic core_clk = 1'b0;
   logic [7:0] rail_rx_clk = '0;
@@ -348,6 +349,66 @@ module ecte_tb;
     .valid (axil_rvalid), .ready (axil_rready), .payload ({axil_rdata, axil_rresp})
   );
 
+  // address and data of a write are taken at one edge, and each kind of access waits for the response before it
+  int writes_open = 0;
+  int reads_open = 0;
+  bit write_ready_before = 0;
+  bit read_ready_before = 0;
+
+  always @(posedge cfg_clk_out) begin
+    if (!core_rst_n || !armed) begin
+      writes_open = 0;
+      reads_open = 0;
+    end else begin
+      if (axil_awready !== axil_wready)
+        fail("axil_awready and axil_wready differ", $realtime);
+      if ((axil_awvalid && axil_awready) != (axil_wvalid && axil_wready))
+        fail("axil write address and data taken at different edges", $realtime);
+      if (axil_awready === 1'b1 && write_ready_before)
+        fail("axil_awready high for two cycles", $realtime);
+      if (axil_arready === 1'b1 && read_ready_before)
+        fail("axil_arready high for two cycles", $realtime);
+      if (axil_awvalid && axil_awready) begin
+        if (writes_open > 0)
+          fail("axil write taken before the B response of the previous write", $realtime);
+        writes_open++;
+      end
+      if (axil_bvalid && axil_bready) begin
+        if (writes_open == 0)
+          fail("axil B response without an open write", $realtime);
+        writes_open--;
+      end
+      if (axil_arvalid && axil_arready) begin
+        if (reads_open > 0)
+          fail("axil read taken before the R response of the previous read", $realtime);
+        reads_open++;
+      end
+      if (axil_rvalid && axil_rready) begin
+        if (reads_open == 0)
+          fail("axil R response without an open read", $realtime);
+        reads_open--;
+      end
+    end
+    write_ready_before = (axil_awready === 1'b1);
+    read_ready_before = (axil_arready === 1'b1);
+  end
+
+  // cfg_clk_out rises at every other core_clk edge, checked from 20 ns after each core reset ends
+  real cfg_edge_ns = -1.0;
+  real core_release_ns = 0.0;
+
+  always @(posedge core_rst_n)
+    core_release_ns = $realtime;
+
+  always @(posedge cfg_clk_out) begin
+    if (armed && core_rst_n && cfg_edge_ns > core_release_ns + 20.0 &&
+        ($realtime - cfg_edge_ns > 2.0 * core_period_actual + 0.003 ||
+         $realtime - cfg_edge_ns < 2.0 * core_period_actual - 0.003))
+      fail($sformatf("cfg_clk_out period %0.3f ns, core_clk period %0.3f ns", $realtime - cfg_edge_ns,
+                     core_period_actual), $realtime);
+    cfg_edge_ns = $realtime;
+  end
+
   // no control output is unknown once the resets have acted
   ecte_control_check u_control_check (
     .core_clk      (core_clk),
@@ -585,16 +646,23 @@ module ecte_tb;
     expect_register(DMA_ERRORS, dma_errors_model, "DMA_ERRORS");
   endtask
 
-  task automatic clear_counters();
+  // a counter clears on a write of any data whatever its strobes, so the strobes can step through every value
+  task automatic clear_counters(bit any_strobe = 0);
+    bit [11:0] addresses [$];
     for (int r = 0; r < RAILS; r++) begin
-      u_axil.write_posted(RX_GOOD + 12'(4 * r), 0);
-      u_axil.write_posted(RX_BAD + 12'(4 * r), 0);
+      addresses.push_back(RX_GOOD + 12'(4 * r));
+      addresses.push_back(RX_BAD + 12'(4 * r));
     end
-    u_axil.write_posted(MSG_REBUILT, 0);
-    u_axil.write_posted(MSG_LOST, 0);
-    u_axil.write_posted(FRAG_DISCARD, 0);
-    u_axil.write_posted(MSG_SENT, 0);
-    u_axil.write_posted(DMA_ERRORS, 0);
+    addresses.push_back(MSG_REBUILT);
+    addresses.push_back(MSG_LOST);
+    addresses.push_back(FRAG_DISCARD);
+    addresses.push_back(MSG_SENT);
+    addresses.push_back(DMA_ERRORS);
+    foreach (addresses[i])
+      if (any_strobe)
+        u_axil.write_strobe(addresses[i], $urandom(), 4'(i));
+      else
+        u_axil.write_posted(addresses[i], 0);
     u_axil.write_flush();
     scoreboard.clear_counters();
     tx_reference.messages_accepted = 0;
@@ -627,8 +695,6 @@ module ecte_tb;
     if (enable)
       configure();
   endtask
-
-  real core_period_actual = 0.7092;
 
   task automatic measure_core_period();
     real first;
@@ -1103,6 +1169,8 @@ module ecte_tb;
 
   task automatic test_patterns();
     bit [7:0] masks [$];
+    ecte_message first;
+    ecte_message single;
     start_up();
     rx_bubble_percent = 5;
     masks.push_back(8'hff);
@@ -1118,6 +1186,34 @@ module ecte_tb;
       void'(send_dma());
     wait_drain();
     check_counters();
+
+    // the 17th message after rail 0 falls silent takes the tracker slot of rail 0's last record
+    phase("rail 0 silent for 20 messages, some with a second loss");
+    for (int i = 0; i < 20; i++)
+      send_rx(next_rx_message(), (i % 3 == 2) ? pair_mask(0, $urandom_range(1, RAILS - 1)) : 8'hfe, 1);
+    wait_drain();
+    check_counters();
+
+    phase("one fragment on each of rails 1 to 7 alone, in the tracker slot of rail 0's last record");
+    set_timeout(300);
+    first = next_rx_message();
+    send_rx(first, 8'hff, 0);
+    wait_drain();
+    for (int r = 1; r < RAILS; r++) begin
+      single = make_message(first.seq + 16 * r, rx_epoch);
+      send_frame(single, r);
+      wait_lost(scoreboard.lost_seen + 1, 2000.0);
+    end
+    rx_seq = first.seq + 16 * RAILS;
+    wait_drain();
+    check_counters();
+  endtask
+
+  // rails 5 to 7 bring only the waiting message, and its frame can reach the tracker first and take the
+  // slot, so the message that is to hold the slot goes in alone
+  task automatic hold_slot();
+    wait_rx_idle();
+    wait_core(40);
   endtask
 
   task automatic test_errors();
@@ -1190,6 +1286,7 @@ module ecte_tb;
     phase("an arrival waits while its tracker slot holds another message of the same epoch");
     held = next_rx_message();
     send_rx(held, 8'h1f, 0);
+    hold_slot();
     waiting = make_message(held.seq + 16, rx_epoch);
     send_rx(waiting, 8'h3f, 1);
     rx_seq = held.seq + 17;
@@ -1228,6 +1325,7 @@ module ecte_tb;
     phase("records of two epochs queued in every partition behind an arrival that waits for its tracker slot");
     held = next_rx_message();
     send_rx(held, 8'h1f, 0);
+    hold_slot();
     waiting = make_message(held.seq + 16, rx_epoch);
     send_rx(waiting, 8'h3f, 0);
     rx_seq = held.seq + 17;
@@ -1254,6 +1352,29 @@ module ecte_tb;
     for (int i = 0; i < 3; i++)
       send_frame(partial[i], 5);
     wait_drain();
+    check_counters();
+
+    // a bad frame takes no buffer slot, so only the four-entry arrival FIFO holds back the twelve records
+    // behind the waiting one on each rail. one good record in three, so a record lost or read twice
+    // moves RX_BAD.
+    phase("a good frame and two bad ones in turn on every rail behind an arrival that waits for its tracker slot");
+    held = next_rx_message();
+    send_rx(held, 8'h1f, 0);
+    hold_slot();
+    waiting = make_message(held.seq + 16, rx_epoch);
+    send_rx(waiting, 8'hff, 0);
+    rx_seq = held.seq + 17;
+    for (int i = 0; i < 4; i++) begin
+      message = next_rx_message();
+      send_rx(message, 8'hff, 0);
+      for (int r = 0; r < RAILS; r++) begin
+        send_frame(message, r, FRAME_CRC, 0);
+        send_frame(message, r, FRAME_CRC, 0);
+      end
+    end
+    wait_drain();
+    if (scoreboard.find(held).lost_outputs != 1)
+      fail("message with five fragments not reported lost", $realtime);
     check_counters();
 
     // bubbles put the frame in each rail's last free slot under the check of ready within a frame
@@ -1698,6 +1819,179 @@ module ecte_tb;
     record = scoreboard.find(held);
     if (record.outputs != 1 || record.lost_outputs != 0)
       fail("message allocated while TIMEOUT was 0 not rebuilt once its sixth fragment came", $realtime);
+    check_counters();
+  endtask
+
+  // each word goes over garbage in two writes of complementary strobes and then once with no strobe.
+  // address bits [1:0] are set at random in the first write, since the slave ignores them.
+  task automatic load_bank_by_bytes(int bank);
+    bit [127:0] entry;
+    bit [11:0] address;
+    bit [3:0] strobe;
+    for (int u1 = 0; u1 < RAILS; u1++)
+      for (int u2 = u1 + 1; u2 < RAILS; u2++) begin
+        entry = coefficients[ecte_code::pattern(u1, u2)];
+        for (int w = 0; w < 4; w++) begin
+          address = COEF + 12'(1024 * bank + 16 * ecte_code::pattern(u1, u2) + 4 * w);
+          strobe = 4'($urandom_range(1, 14));
+          u_axil.write_strobe(address, $urandom(), 4'hf);
+          u_axil.write_strobe(address | 12'($urandom_range(3)), entry[32*w +: 32], strobe);
+          u_axil.write_strobe(address, entry[32*w +: 32], ~strobe);
+          u_axil.write_strobe(address, ~entry[32*w +: 32], 4'h0);
+        end
+      end
+    u_axil.write_flush();
+  endtask
+
+  task automatic test_registers();
+    bit [11:0] unmapped [$];
+    bit [7:0] epoch;
+    bit [7:0] lost_rails;
+    int pairs [$];
+    int garbled [2];
+    tx_epoch_value = 8'h3c;
+
+    phase("reset value of every register, and zero at unmapped addresses and COEF");
+    start_up(0, 0, 0);
+    u_axil.response_hold = 3;
+    u_axil.skew = 1;
+    if (coefficients[13] != {32'h39397273, 32'h0000c5c4, 32'ha7a69697, 32'h00004b4a})
+      fail($sformatf("model entry of pattern 13 is %h, not the example of the interface", coefficients[13]), $realtime);
+    expect_register(CTRL, 32'h0, "CTRL");
+    expect_register(TX_DISABLE, 32'h0, "TX_DISABLE");
+    expect_register(TIMEOUT, 32'h4000, "TIMEOUT");
+    expect_register(STATUS, 32'h0, "STATUS");
+    for (int index = 0; index < 21; index++)
+      expect_register(RX_GOOD + 12'(4 * index), 32'h0, $sformatf("counter at %h", RX_GOOD + 12'(4 * index)));
+    unmapped = '{12'h010, 12'h014, 12'h018, 12'h0fc, 12'h154, 12'h158, 12'h1fc, 12'h200, 12'h3f0, 12'h400, 12'h5a4,
+                 12'h7fc};
+    foreach (unmapped[i])
+      expect_register(unmapped[i], 32'h0, $sformatf("address %h", unmapped[i]));
+    expect_register(COEF, 32'h0, "COEF word 0 of bank 0 pattern 0");
+    expect_register(COEF + 12'h0d4, 32'h0, "COEF word 1 of bank 0 pattern 13");
+    expect_register(COEF + 12'h3fc, 32'h0, "COEF word 3 of bank 0 pattern 63");
+    expect_register(COEF + 12'h400, 32'h0, "COEF word 0 of bank 1 pattern 0");
+    expect_register(COEF + 12'h7fc, 32'h0, "COEF word 3 of bank 1 pattern 63");
+    expect_register(TIMEOUT | 12'h3, 32'h4000, "TIMEOUT read with address bits [1:0] set");
+
+    phase("byte strobes of CTRL, TX_DISABLE and TIMEOUT, and writes that must change nothing");
+    u_axil.write_strobe(TIMEOUT, 32'h1234_5678, 4'b0001);
+    expect_register(TIMEOUT, 32'h0000_4078, "TIMEOUT after a write of byte 0");
+    u_axil.write_strobe(TIMEOUT | 12'h2, 32'haabb_ccdd, 4'b0110);
+    expect_register(TIMEOUT, 32'h00bb_cc78, "TIMEOUT after a write of bytes 1 and 2");
+    u_axil.write_strobe(TIMEOUT, 32'hffff_ffff, 4'b1000);
+    u_axil.write_strobe(TIMEOUT, 32'hffff_ffff, 4'b0000);
+    expect_register(TIMEOUT, 32'h00bb_cc78, "TIMEOUT after writes of byte 3 and of no byte");
+    u_axil.write_strobe(TIMEOUT, 32'hff00_0321, 4'b1111);
+    expect_register(TIMEOUT, 32'h0000_0321, "TIMEOUT after a write of every byte");
+    u_axil.write_strobe(TX_DISABLE, 32'hffff_ff5a, 4'b1110);
+    expect_register(TX_DISABLE, 32'h0, "TX_DISABLE after a write of bytes 1 to 3");
+    u_axil.write_strobe(TX_DISABLE, 32'hffff_ffa5, 4'b0001);
+    expect_register(TX_DISABLE, 32'h0000_00a5, "TX_DISABLE after a write of byte 0");
+    u_axil.write_strobe(CTRL, 32'hffff_a5fc, 4'b0010);
+    expect_register(CTRL, 32'h0000_a500, "CTRL after a write of byte 1");
+    u_axil.write_strobe(CTRL, 32'hffff_00fe, 4'b0001);
+    expect_register(CTRL, 32'h0000_a502, "CTRL after a write of byte 0 with rx_enable 0");
+    u_axil.write_strobe(CTRL | 12'h1, 32'hffff_ffff, 4'b1100);
+    expect_register(CTRL, 32'h0000_a502, "CTRL after a write of bytes 2 and 3");
+    u_axil.write_strobe(STATUS, 32'hffff_ffff, 4'b1111);
+    foreach (unmapped[i])
+      u_axil.write_strobe(unmapped[i], 32'hffff_ffff, 4'b1111);
+    expect_register(STATUS, 32'h0, "STATUS after a write");
+    foreach (unmapped[i])
+      expect_register(unmapped[i], 32'h0, $sformatf("address %h after a write", unmapped[i]));
+    expect_register(CTRL, 32'h0000_a502, "CTRL after writes elsewhere");
+    expect_register(TX_DISABLE, 32'h0000_00a5, "TX_DISABLE after writes elsewhere");
+    expect_register(TIMEOUT, 32'h0000_0321, "TIMEOUT after writes elsewhere");
+    u_axil.write(TX_DISABLE, 32'h0);
+    set_timeout(32'h4000);
+
+    phase("bank 1 loaded over garbage with byte strobes, unmapped writes that would alias it, and traffic over all 28 patterns");
+    load_bank(0, 0);
+    load_bank_by_bytes(1);
+    for (int u1 = 0; u1 < RAILS; u1++)
+      for (int u2 = u1 + 1; u2 < RAILS; u2++) begin
+        pairs.push_back(8 * u1 + u2);
+        u_axil.write_posted(12'h400 + 12'(16 * (8 * u1 + u2) + 4 * ((u1 + u2) % 4)), $urandom());
+      end
+    u_axil.write_flush();
+    expect_register(COEF + 12'h4d0, 32'h0, "COEF of bank 1 pattern 13 after loading");
+    active_bank = 1;
+    configure();
+    expect_register(CTRL, {16'h0, tx_epoch_value, 8'h03}, "CTRL");
+    pairs.shuffle();
+    foreach (pairs[i])
+      send_rx(next_rx_message(), pair_mask(pairs[i] / 8, pairs[i] % 8), 2);
+    for (int i = 0; i < 4; i++)
+      void'(send_dma());
+    wait_drain();
+    check_counters();
+
+    phase("tx_epoch written alone by its strobe, while bank 0 holds garbage");
+    load_bank(0, 1);
+    epoch = tx_epoch_value + 8'h21;
+    u_axil.write_strobe(CTRL, {16'hffff, epoch, 8'h00}, 4'b0010);
+    tx_epoch_value = epoch;
+    tx_reference.epoch = epoch;
+    expect_register(CTRL, {16'h0, epoch, 8'h03}, "CTRL after a write of tx_epoch alone");
+    for (int i = 0; i < 6; i++) begin
+      lost_rails = 8'(1 << $urandom_range(DATA_RAILS - 1));
+      send_rx(next_rx_message(), ~lost_rails, 1);
+    end
+    for (int i = 0; i < 4; i++)
+      void'(send_dma());
+    wait_drain();
+
+    phase("misplaced and missing flags on dma_in, each beat counted once");
+    void'(send_dma(-2, -2));
+    dma_errors_model += 2;
+    void'(send_dma(MESSAGE_BEATS - 1, 0));
+    dma_errors_model += 2;
+    void'(send_dma(17, 17));
+    dma_errors_model += 1;
+    void'(send_dma());
+    wait_drain();
+    check_counters();
+
+    phase("counters cleared by writes of random data, one with no strobe");
+    clear_counters(1);
+    check_counters();
+
+    phase("STATUS with every rail out of transmit credit, then released");
+    for (int r = 0; r < RAILS; r++)
+      tx_stall[r] = 1;
+    for (int i = 0; i < 3; i++)
+      void'(send_dma());
+    wait_status_bit(7, 1);
+    wait_core(200);
+    expect_register(STATUS, 32'h0000_00ff, "STATUS with every MAC stalled");
+    foreach (unmapped[i])
+      expect_register(unmapped[i], 32'h0, $sformatf("address %h while STATUS is not zero", unmapped[i]));
+    for (int r = 0; r < RAILS; r++)
+      tx_stall[r] = 0;
+    wait_drain();
+    expect_register(STATUS, 32'h0, "STATUS after the MACs resume");
+    check_counters();
+
+    // a COEF write reaches its RAM at A+2, so a core reset that asserts before then loses it
+    phase("garbage COEF writes to the active bank cut by a core reset after A and after A+1");
+    for (int late = 0; late < 2; late++) begin
+      pairs.shuffle();
+      garbled[late] = pairs[0];
+      u_axil.write_posted(COEF + 12'(1024 + 16 * garbled[late] + 4 * $urandom_range(3)), $urandom());
+      while (!(axil_awvalid && axil_awready))
+        @(posedge cfg_clk_out);
+      repeat (late)
+        @(posedge cfg_clk_out);
+      #(core_period_actual / 2.0);
+      core_reset();
+      tx_epoch_value = tx_epoch_value + 8'h01;
+      configure();
+    end
+    for (int late = 0; late < 2; late++)
+      for (int i = 0; i < 2; i++)
+        send_rx(next_rx_message(), pair_mask(garbled[late] / 8, garbled[late] % 8), 1);
+    wait_drain();
     check_counters();
   endtask
 
@@ -2192,6 +2486,7 @@ module ecte_tb;
       "transmit": test_transmit();
       "review": test_review();
       "protocol": test_protocol();
+      "registers": test_registers();
       "fourstate": test_fourstate();
       default: fail($sformatf("unknown test %s", test_name), $realtime);
     endcase
