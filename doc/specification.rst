@@ -305,6 +305,10 @@ Reset distribution in the top
   unit of its domain can act, so at release the handshake flops alone decide, and a port opens only
   at the edge after the logic behind it has left reset.
 
+  The coefficient RAMs' write enables are gated in the same way by a synchronizer of their own on
+  cfg_clk, placed beside the RAMs. A COEF write that has not reached its RAM when core_rst_n falls is
+  therefore lost, as the interface requires, while a copy would let it through one cfg edge later.
+
 Reset order across the partition boundary
   Each partition synchronizes core_rst_n itself. Two synchronizers can resolve a cycle apart, and the
   top adds its copy, so a partition leaves reset at the same edge as the top's units or up to two

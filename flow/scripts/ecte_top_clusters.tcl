@@ -54,10 +54,10 @@ foreach inst [$block getInsts] {
 }
 # The tracker's own registers are left free, because rows of pinned registers stretch its one-cycle loop.
 # Its arrival slices, descriptor interface and decode control, pinned here, draw it to the east end. The
-# decode control's command stages go west to their columns as chains, and the reset copies of the
-# coefficient table stay beside its RAMs.
+# decode control's command stages go west to their columns as chains, and the coefficient table's reset
+# copy and its write-enable synchronizer stay beside its RAMs.
 set east_end [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
-  [registers_matching {^(u_tracker\.u_desc\.|u_coef_table\.|gen_arrival\\?\[\d\\?\]\.gen_hop\\?\[1\\?\]\.|u_decode_ctrl\.(?!gen_rail|column_)|u_clock_reset\.coef_\w+_rst_n)}]]
+  [registers_matching {^(u_tracker\.u_desc\.|u_coef_table\.|gen_arrival\\?\[\d\\?\]\.gen_hop\\?\[1\\?\]\.|u_decode_ctrl\.(?!gen_rail|column_)|u_clock_reset\.coef_\w+_rst_n|u_clock_reset\.u_coef_write_reset\.)}]]
 set east_height [expr {$spine_y1 - $spine_y0 - 8.0}]
 set east_width [expr {[llength $east_end] * $register_area / 0.25 / $east_height}]
 set east_pinned [pin_in_rectangle $east_end [expr {$east_x - 3.0 - $east_width}] [expr {$spine_y0 + 4.0}] \

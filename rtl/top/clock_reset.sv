@@ -16,7 +16,7 @@ module clock_reset (
   output logic egress_rst_n,
 
   output logic csr_cfg_rst_n,
-  output logic coef_cfg_rst_n,
+  output logic coef_write_rst_n,
 
   output logic dma_port_rst_n,
   output logic axil_port_rst_n
@@ -76,6 +76,15 @@ module clock_reset (
     .rst_n_out (axil_port_rst_n)
   );
 
+  // A COEF write that has not reached its RAM when the core reset asserts must be lost, and a copy
+  // falls one cfg edge too late for that, so the write enables have a synchronizer of their own.
+  ecte_reset_sync u_coef_write_reset (
+    .clk       (cfg_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (scan_mode),
+    .rst_n_out (coef_write_rst_n)
+  );
+
   // One registered copy of the synchronized reset per unit, each placed near its unit, so that no
   // reset net crosses the die in the cycle in which it is used. Every copy of a domain is one register
   // deep, so all units of the domain enter and leave reset at the same edge.
@@ -91,10 +100,9 @@ module clock_reset (
     egress_rst_n <= core_rst_sync_n;
   end
 
-  // the cfg copies run on cfg_clk, so each has a whole cfg period to reach its loads
+  // the cfg copy runs on cfg_clk, so it has a whole cfg period to reach its loads
   always_ff @(posedge cfg_clk) begin
     csr_cfg_rst_n <= cfg_rst_sync_n;
-    coef_cfg_rst_n <= cfg_rst_sync_n;
   end
 
 endmodule

@@ -71,7 +71,7 @@ module ecte_top (
   logic                 decode_rst_n;
   logic                 egress_rst_n;
   logic                 csr_cfg_rst_n;
-  logic                 coef_cfg_rst_n;
+  logic                 coef_write_rst_n;
   logic                 dma_port_rst_n;
   logic                 axil_port_rst_n;
 
@@ -206,7 +206,7 @@ module ecte_top (
     .decode_rst_n    (decode_rst_n),
     .egress_rst_n    (egress_rst_n),
     .csr_cfg_rst_n   (csr_cfg_rst_n),
-    .coef_cfg_rst_n  (coef_cfg_rst_n),
+    .coef_write_rst_n (coef_write_rst_n),
     .dma_port_rst_n  (dma_port_rst_n),
     .axil_port_rst_n (axil_port_rst_n)
   );
@@ -350,7 +350,7 @@ module ecte_top (
 
   coef_table u_coef_table (
     .cfg_clk    (cfg_clk),
-    .cfg_rst_n  (coef_cfg_rst_n),
+    .cfg_rst_n  (coef_write_rst_n),
     .core_clk   (core_clk),
     .core_rst_n (coef_core_rst_n),
     .write_en   (coef_write),
