@@ -21,7 +21,8 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/ecte_top_rc.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/ecte_top_floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/ecte_top_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/ecte_top_macros.tcl
+# partitions and SRAMs by the floorplan, then each onto the pin tracks that the router needs
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/ecte_top_route_macros.tcl
 # keep-out around each macro that the placers honour; the flow default of 10 um closes the channels
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1.08
