@@ -131,13 +131,13 @@ ROUTE_DONT_USE = $(filter-out *xp*_ASAP7*,$(PNR_DONT_USE)) $(filter-out HB%,$(XP
 DRIVER_TYP_LIB = $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 
 define route_rules
-$(1)_ROUTE_FLOW = $$($(1)_FLOW) DONT_USE_CELLS='$(ROUTE_DONT_USE)'
+$(1)_ROUTE_FLOW = $$($(1)_FLOW) DONT_USE_CELLS='$(ROUTE_DONT_USE)' $$($(1)_GRT_ARGS)
 
 # each change drops the results from the first stage that reads it; a new placement drops them by date
 .PHONY: route-inputs-$(1)
 route-inputs-$(1): $$($(1)_RESULTS)/3_place.odb
 	@$$(call restamp,$$($(1)_RESULTS)/cts.stamp,$(ROUTE_DONT_USE),$$($(1)_CTS_SCRIPTS),$$($(1)_RESULTS)/4_1_cts.odb)
-	@$$(call restamp,$$($(1)_RESULTS)/grt.stamp,,$$($(1)_GRT_SCRIPTS),$$($(1)_RESULTS)/5_1_grt.odb)
+	@$$(call restamp,$$($(1)_RESULTS)/grt.stamp,$$($(1)_GRT_ARGS),$$($(1)_GRT_SCRIPTS),$$($(1)_RESULTS)/5_1_grt.odb)
 	@$$(call restamp,$$($(1)_RESULTS)/final.stamp,,$$($(1)_FINAL_SCRIPTS),$$($(1)_RESULTS)/6_1_fill.odb)
 
 # clock tree, repair, global and detailed routing, each stage's database kept
