@@ -46,6 +46,10 @@ ecte_rail_GRT_SCRIPTS = flow/scripts/ecte_rail_global_route_post.tcl flow/script
 ecte_rail_FINAL_SCRIPTS = flow/scripts/ecte_rail_final_report.tcl flow/scripts/ecte_rail_cts_report.tcl
 ecte_top_CTS_SCRIPTS = flow/ecte_top/route.mk flow/scripts/ecte_top_cts_pre.tcl flow/scripts/ecte_rail_cts_pre.tcl \
   flow/scripts/ecte_top_cts_post.tcl flow/scripts/ecte_top_clock_report.tcl flow/scripts/ecte_rail_cts_report.tcl constraints/ecte_top.flow.sdc $(ecte_top_SDC)
+# Repair after global routing is left out at the top: it buffered 161,935 nets over the partitions
+# against their neighbours' switching, which no limit asks for, and the routes then overflowed. The
+# clock tree stage's repair closes setup and hold, and the final report judges the routed result.
+ecte_top_GRT_ARGS = SKIP_INCREMENTAL_REPAIR=1
 ecte_top_GRT_SCRIPTS = flow/scripts/ecte_top_global_route_post.tcl flow/scripts/ecte_top_clock_report.tcl flow/scripts/ecte_rail_cts_report.tcl
 ecte_top_FINAL_SCRIPTS = flow/scripts/ecte_top_final_report.tcl flow/scripts/ecte_top_clock_report.tcl flow/scripts/ecte_rail_cts_report.tcl
 
