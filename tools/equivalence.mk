@@ -46,6 +46,7 @@ equivalence: $(addprefix equivalence-,$(LEVELS))
 # guide the search.
 # the last netlist of each level's flow: the routed one where the level routes
 eqcheck_db = $(if $(filter $(1),$(ROUTED_LEVELS)),$($(1)_RESULTS)/6_final.odb,$($(1)_RESULTS)/3_place.odb)
+$(foreach level,$(ROUTED_LEVELS),$(eval equivalence-$(level): $($(level)_RESULTS)/6_final.gds))
 
 $(addprefix equivalence-,$(LEVELS)): equivalence-%: $(BUILD)/%/placed.def $(EQCHECK_LIBS)
 	@set -e; dir=$$(realpath $(BUILD))/eqcheck/$*; rm -rf $$dir; mkdir -p $$dir/in; \
