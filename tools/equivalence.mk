@@ -45,8 +45,9 @@ equivalence: $(addprefix equivalence-,$(LEVELS))
 # its Liberty view and pairs by name. The inner stages of synthesis, where build/LEVEL/stages holds them,
 # guide the search.
 # the last netlist of each level's flow: the routed one where the level routes
-eqcheck_db = $(if $(filter $(1),$(ROUTED_LEVELS)),$($(1)_RESULTS)/6_final.odb,$($(1)_RESULTS)/3_place.odb)
-$(foreach level,$(ROUTED_LEVELS),$(eval equivalence-$(level): $($(level)_RESULTS)/6_final.gds))
+# (LEVEL_LAST_DB where the flow stops short of that)
+eqcheck_db = $(or $($(1)_LAST_DB),$(if $(filter $(1),$(ROUTED_LEVELS)),$($(1)_RESULTS)/6_final.odb,$($(1)_RESULTS)/3_place.odb))
+$(foreach level,$(ROUTED_LEVELS),$(eval equivalence-$(level): $(or $($(level)_LAST_DB),$($(level)_RESULTS)/6_final.gds)))
 
 $(addprefix equivalence-,$(LEVELS)): equivalence-%: $(BUILD)/%/placed.def $(EQCHECK_LIBS)
 	@set -e; dir=$$(realpath $(BUILD))/eqcheck/$*; rm -rf $$dir; mkdir -p $$dir/in; \
