@@ -180,7 +180,7 @@ checks_ecte_top_NETLIST ?= $(FINAL_BUILD)/ecte_top/final.v
 checks_ecte_top_SPEF ?= $(FINAL_BUILD)/ecte_top/final.spef
 checks_ecte_top_DEF ?= $(FINAL_BUILD)/ecte_top/final.def
 checks_ecte_top_SIGNOFF_REPORT ?= $(FINAL_BUILD)/signoff/ecte_top/report.json
-checks_ecte_top_SCHEDULE ?=
+checks_ecte_top_SCHEDULE ?= doc/skew_schedule_top.rst
 checks_ecte_top_DIR ?= $(CHECKS_DIR)/ecte_top
 PARTITION_INSTANCES = $(addprefix u_rail,0 1 2 3 4 5 6 7)
 

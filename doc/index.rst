@@ -11,3 +11,6 @@ Upolu-ECTE is the erasure-coded multi-rail transfer engine of an eight-rail NIC,
    interface
    integration
    design_review
+   arrival_protocol
+   skew_schedule
+   skew_schedule_top
