@@ -52,7 +52,7 @@ $(1)_FLOW_ARGS = DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$($(1)_
   ECTE_LIB_DIR=$$(CURDIR)/$(LIB_DIR) DRIVER_SLOW_LIB=$(DRIVER_SLOW_LIB) DRIVER_FAST_LIB=$(DRIVER_FAST_LIB) \
   SCAN_CHAIN_FILE=$$(CURDIR)/$(BUILD)/$(1)/scan_chains.txt \
   $$(foreach block,$$($(1)_BLOCKS),ABSTRACT_DIR=$$(CURDIR)/$(BUILD)/$$(block)/abstract/final)
-$(1)_FLOW = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $$($(1)_FLOW_ARGS) \
+$(1)_FLOW = $$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $$($(1)_FLOW_ARGS) \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 # synthesis, rerun when the RTL, the constraints, the script or the libraries change
