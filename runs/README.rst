@@ -131,6 +131,72 @@ and decap.
      - n/a
      - n/a
      - Top placement timing
+   * - reset copies, egress selects, counters
+     - dcb2087
+     - ecte_top
+     - placement
+     - -44.4 (core_clk), +133.1 (cfg_clk)
+     - -1,130
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Top reset distribution and pipelining
+   * - partition rail trees at 355 ps
+     - c52ba34
+     - ecte_rail
+     - sign-off
+     - +107.0
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 3,188
+     - README (targets and results)
+   * - macros on pin tracks
+     - 240d031
+     - ecte_top
+     - placement
+     - -100.0 (core_clk)
+     - -15,240
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Top clock tree and routing
+   * - top clock tree and repair
+     - 240d031
+     - ecte_top
+     - clock tree
+     - +4.7
+     - 0
+     - -56.0
+     - n/a
+     - n/a
+     - 30,539
+     - Top clock tree and routing
+   * - top global route, no repair after it
+     - 240d031
+     - ecte_top
+     - global route
+     - -320.4
+     - -57,881
+     - -67.2
+     - 24,136
+     - n/a
+     - 30,539
+     - Top clock tree and routing
+   * - top detailed route
+     - 240d031
+     - ecte_top
+     - detailed route, not closed
+     - n/a
+     - n/a
+     - n/a
+     - 24,136
+     - 2,615 (1,524 with off-track wires)
+     - 30,539
+     - Top clock tree and routing
 
 The layout pictures in ``pictures/`` are made by the flow's picture rule
 (``make runs/pictures/LEVEL_STAGE.png``) from the DEF of that stage; they are generated files.
