@@ -123,7 +123,8 @@ covers them.
        mW.
      - sign-off power and ir checks of both levels, with the power of each SRAM read from the
        instance list
-     - partition done, IR 0.71% (run record Partition through routing); top not run
+     - partition done: IR 0.70% (4.89 mV) in the whole sign-off run of commit c52ba34, with every SRAM at
+       its specified power; top not run, because the top does not route yet
    * - R11
      - A partition's core-domain logic lies in the band without M6 and was fed from M5 only: 3 to 5
        mW over 125 x 31 um drop 4.6 to 7.7 mV, above the partition's share.
@@ -141,7 +142,9 @@ covers them.
        Specification, section Floorplan), the split between band and spine set from the congestion
        map.
      - global route of ecte_top, with the overflow read at the head's east edge
-     - open: the top is not routed
+     - confirmed at the global route of commit 240d031: the tightest places lie at the head's east
+       edge, and detailed routing leaves 1,524 to 2,615 violations there, at the egress's select cells
+       (run record Top clock tree and routing); open until the top routes
    * - R13
      - The tracker's loop is about 760 ps at SS in RVT against 709 ps, and an offset cannot help a
        loop that starts and ends on the same registers.
@@ -149,7 +152,10 @@ covers them.
      - Slot state and grant in separate registers so the grant registers can take an offset, arrival
        records registered beside the tracker, LVT base with SLVT on the loop within 25%.
      - placed timing of the tracker at SS in the trial run of ecte_top
-     - open: the placed top misses in the tracker loop by about 180 ps
+     - the loop misses by 5.9 ps after placement with ideal clocks at commit dcb2087, and every path of the top
+       meets setup (+4.7 ps) after the clock tree stage's repair at commit 240d031, with placement parasitics (run records Top
+       reset distribution and pipelining, Top clock tree and routing); open until the routed top is
+       signed off
    * - R14
      - After a sender's core reset its sequence numbers restart at 0. A receiver slot that holds
        five fragments of the old message 0 takes one fragment of the new message 0 and rebuilds a
