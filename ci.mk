@@ -13,6 +13,12 @@ include tools/equivalence.mk
 
 ci: $(addprefix ci-signoff-,$(LEVELS)) ci-flow flow-results-faults $(addprefix ci-early-,$(LEVELS)) equivalence
 
+# The sign-off runs go one after another, while the flow and the equivalence jobs run beside them, so
+# that the machine carries at most a sign-off run and the flow at a time.
+ci-signoff-ecte_top: | ci-signoff-ecte_rail
+ci-early-ecte_rail: | ci-signoff-ecte_top
+ci-early-ecte_top: | ci-early-ecte_rail
+
 $(addprefix ci-signoff-,$(LEVELS)): ci-signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_SOURCE_CHECKS) --out $(BUILD)/signoff/$*.ci
 
