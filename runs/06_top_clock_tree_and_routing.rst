@@ -112,7 +112,12 @@ stripe buffer, at the head's east edge, which the design review named as the pla
     Cells under those on the low layers: 59 OA332x1_ASAP7_75t_L, 47 SDFHx1_ASAP7_75t_L, ...
 
 The cells there are the egress's one-hot slice selects (OA332) and their registers, pinned beside the
-column-0 registers of their row slices. The next run spreads them over more of the head before the tree
+column-0 registers of their row slices.
+
+A run with the placement density lowered from 0.70 to 0.60, to spread the cells around those pinned
+registers, made it worse: 25,456 tracks over the adjusted capacity at global routing and 27,139
+violations after the third round of detailed routing, against 18,368 and then 2,615 before. It was
+stopped there, and the density stays at 0.70. The next run spreads them over more of the head before the tree
 is built, and the layout picture of the placement (``pictures/ecte_top_placed.png``) shows their cluster
 east of the three SRAM columns.
 

@@ -197,6 +197,17 @@ and decap.
      - 2,615 (1,524 with off-track wires)
      - 30,539
      - Top clock tree and routing
+   * - top at placement density 0.60
+     - 1ff044a
+     - ecte_top
+     - detailed route, stopped
+     - -284.5
+     - -71,541
+     - -79.4 (SS)
+     - 25,456
+     - 27,139 after three rounds
+     - 30,621
+     - Top clock tree and routing
 
 The layout pictures in ``pictures/`` are made by the flow's picture rule
 (``make runs/pictures/LEVEL_STAGE.png``) from the DEF of that stage; they are generated files.
