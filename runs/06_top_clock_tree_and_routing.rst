@@ -117,7 +117,15 @@ column-0 registers of their row slices.
 A run with the placement density lowered from 0.70 to 0.60, to spread the cells around those pinned
 registers, made it worse: 25,456 tracks over the adjusted capacity at global routing and 27,139
 violations after the third round of detailed routing, against 18,368 and then 2,615 before. It was
-stopped there, and the density stays at 0.70. The next run spreads them over more of the head before the tree
+stopped there, and the density stays at 0.70.
+
+A run with the egress selects left to the placer, unpinned, met setup (+10.4 ps) and hold (+15.2 ps at
+SS, +10.0 ps at FF) after the clock tree stage's repair, better than the pinned run, but the selects and
+their multiplexers then spread into the head: global routing left 67,102 tracks over the adjusted
+capacity, with the tightest place in the head at (68.4, 119.7) um, and the first round of detailed
+routing 90,300 violations against 18,368. It was stopped there, and the selects stay pinned. The
+congestion is therefore set by the egress's width where it meets the stripe buffer, and the next step is
+in its structure (fewer select copies, or the row FIFO built in SRAM) rather than in placement knobs. The next run spreads them over more of the head before the tree
 is built, and the layout picture of the placement (``pictures/ecte_top_placed.png``) shows their cluster
 east of the three SRAM columns.
 

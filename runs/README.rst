@@ -208,6 +208,17 @@ and decap.
      - 27,139 after three rounds
      - 30,621
      - Top clock tree and routing
+   * - top with the egress selects unpinned
+     - 48c4101
+     - ecte_top
+     - detailed route, stopped
+     - +10.4 (after the tree)
+     - 0
+     - +10.0
+     - 67,102
+     - 90,300 in the first round
+     - 30,085
+     - Top clock tree and routing
 
 The layout pictures in ``pictures/`` are made by the flow's picture rule
 (``make runs/pictures/LEVEL_STAGE.png``) from the DEF of that stage; they are generated files.
