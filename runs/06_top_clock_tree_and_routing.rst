@@ -47,7 +47,7 @@ Rail port budgets
 -----------------
 
 The rail ports and the rail scan chains reach only the partitions' registers, which the top sees through
-their timing views. The helper that counts port budgets from the mean clock arrival finds no register of
+their timing views. The sign-off procedure that counts port budgets from the mean clock arrival finds no register of
 a rail clock at the top and counts from the clock's edge at the port, so the first tree asked for hold
 buffers worth the partition's whole tree at every receive input and failed every transmit output::
 
