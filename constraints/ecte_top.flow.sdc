@@ -10,7 +10,11 @@ unset_case_analysis [get_ports scan_en]
 # than from those registers' mean arrival, which would ask for hold buffers worth the partition's whole tree
 # on every receive input and fail every transmit output by as much. The layout counts them from the
 # partition's clock pin plus the partition's own mean register latency, the slow corner's for setup and
-# the fast corner's for hold, as flat timing of both levels does.
+# the fast corner's for hold. One session holds both corners, so each latency is right only at the corner
+# where its check binds: inputs are then stricter than the truth at the other corner, but outputs are
+# kinder, by the difference of the two latencies (about 155 ps), in setup at FF and hold at SS. These
+# constraints only steer repair. Sign-off keeps the specification's budgets, and the flat timing check,
+# which counts from the partitions' registers at each corner on its own, judges every corner.
 set partition_latency [dict create {*}$::env(PARTITION_CLOCK_LATENCY)]
 
 proc partition_budget {clock pin inputs outputs budget} {
