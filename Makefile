@@ -49,8 +49,9 @@ ecte_top_CTS_SCRIPTS = flow/ecte_top/route.mk flow/scripts/ecte_top_cts_pre.tcl 
 # Repair after global routing is left out at the top: it buffered 161,935 nets over the partitions
 # against their neighbours' switching, which no limit asks for, and the routes then overflowed. The
 # clock tree stage's repair closes setup and hold, and the final report judges the routed result.
-ecte_top_GRT_ARGS = SKIP_INCREMENTAL_REPAIR=1
-ecte_top_GRT_SCRIPTS = flow/scripts/ecte_top_global_route_post.tcl flow/scripts/ecte_top_clock_report.tcl flow/scripts/ecte_rail_cts_report.tcl
+# Detailed routing goes on in further calls from the wires of the last while violations remain.
+ecte_top_GRT_ARGS = SKIP_INCREMENTAL_REPAIR=1 POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/ecte_top_detail_route_post.tcl
+ecte_top_GRT_SCRIPTS = flow/scripts/ecte_top_global_route_post.tcl flow/scripts/ecte_top_detail_route_post.tcl flow/scripts/ecte_top_clock_report.tcl flow/scripts/ecte_rail_cts_report.tcl
 ecte_top_FINAL_SCRIPTS = flow/scripts/ecte_top_final_report.tcl flow/scripts/ecte_top_clock_report.tcl flow/scripts/ecte_rail_cts_report.tcl
 
 include tools/flow.mk

@@ -122,44 +122,84 @@ for {set stage 0} {$stage < 4} {incr stage} {
     $column_x1 [expr {$middle + $band / 2}]]
 }
 
-# The egress head multiplexer and its gearbox are built beside the row FIFO, which the placer draws to
-# the column 0 stage that writes it. Each copy of their selects stands beside the column 0 registers of
-# the row slice that it selects, so that only the built beat crosses the stripe buffer to the port.
-set row_bits [dict create]
-foreach register [$block getInsts] {
-  if {[$register getPlacementStatus] eq "FIRM" && [regexp {^u_spine_reduce\.row_data\\?\[(\d+)\\?\]} [$register getName] -> bit]} {
-    dict set row_bits $bit [$register getLocation]
+# The egress row FIFO, its head multiplexer, the held part of the row and the gearbox lie between the host
+# ports and the stripe buffer, where no other traffic passes, at about a third of the area in flops. Each
+# row bit has a tile of its eight entries, and bits b, b + 512 and b + 1024, which the gearbox joins in one
+# beat bit, have neighbouring tiles. Tiles go up the head in order, so each beat bit's sources lie near
+# one height. The select copies stand in the middle of the tiles that they select.
+set stripe_west [expr {double([$core xMax]) / $dbu}]
+foreach inst [$block getInsts] {
+  if {[is_sram $inst] && [string match u_stripe_buffer.* [$inst getName]]} {
+    set stripe_west [expr {min($stripe_west, double([[$inst getBBox] xMin]) / $dbu)}]
+  }
+}
+set fifo_x0 [expr {double([$core xMin]) / $dbu + 17.0}]
+set fifo_x1 [expr {$stripe_west - 4.0}]
+set fifo_y0 [expr {double([$core yMin]) / $dbu + 2.0}]
+set fifo_y1 [expr {double([$core yMax]) / $dbu - 2.0}]
+set row_bits 1536
+set tile_columns [expr {round(sqrt($row_bits * ($fifo_x1 - $fifo_x0) / ($fifo_y1 - $fifo_y0)))}]
+set tile_rows [expr {int(ceil(double($row_bits) / $tile_columns))}]
+set tile_x [expr {($fifo_x1 - $fifo_x0) / $tile_columns}]
+set tile_y [expr {($fifo_y1 - $fifo_y0) / $tile_rows}]
+set tile_of [dict create]
+set tile 0
+for {set low 0} {$low < 512} {incr low} {
+  for {set bit $low} {$bit < $row_bits} {incr bit 512} {
+    set x [expr {$fifo_x0 + ($tile % $tile_columns) * $tile_x}]
+    set y [expr {$fifo_y0 + ($tile / $tile_columns) * $tile_y}]
+    dict set tile_of $bit [list $x $y]
+    incr tile
   }
 }
 
-proc slice_centre {row_bits first count} {
-  set xs {}
-  set ys {}
-  for {set bit $first} {$bit < $first + $count} {incr bit} {
-    if {[dict exists $row_bits $bit]} {
-      lassign [dict get $row_bits $bit] x y
-      lappend xs $x
-      lappend ys $y
-    }
+set fifo_pinned 0
+foreach register [registers_matching {^u_host_egress\.(gen_entry\\?\[\d\\?\]\.value|held)\\?\[}] {
+  set name [$register getName]
+  if {[regexp {gen_entry\\?\[(\d)\\?\]\.value\\?\[(\d+)\\?\]} $name -> entry bit]} {
+    set dx [expr {($entry % 2) * 0.4 * $tile_x}]
+    set dy [expr {($entry / 2) * 0.2 * $tile_y}]
+  } elseif {[regexp {held\\?\[(\d+)\\?\]} $name -> held_bit] && $held_bit < 1024} {
+    set bit [expr {$held_bit + 512}]
+    set dx [expr {0.8 * $tile_x}]
+    set dy [expr {0.4 * $tile_y}]
+  } else {
+    continue
   }
-  if {[llength $xs] == 0} {
-    return ""
+  if {![dict exists $tile_of $bit]} {
+    continue
   }
-  return [list [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+  lassign [dict get $tile_of $bit] x y
+  pin $register [expr {round(($x + $dx) * $dbu)}] [expr {round(($y + $dy) * $dbu)}]
+  incr fifo_pinned
+}
+
+proc tiles_centre {tile_of bits} {
+  global dbu
+  set xs [lmap bit $bits {lindex [dict get $tile_of $bit] 0}]
+  set ys [lmap bit $bits {lindex [dict get $tile_of $bit] 1}]
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs] * $dbu)}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys] * $dbu)}]]
 }
 
 set select_pinned 0
 foreach register [registers_matching {^u_host_egress\.slice_(source|phase)\\?\[}] {
   regexp {slice_(source|phase)\\?\[(\d+)\\?\]} [$register getName] -> kind index
   if {$kind eq "source"} {
-    set place [slice_centre $row_bits [expr {32 * ($index / 9)}] 32]
+    set first [expr {32 * ($index / 9)}]
+    set bits {}
+    for {set bit $first} {$bit < $first + 32} {incr bit} {
+      lappend bits $bit
+    }
   } else {
-    set place [slice_centre $row_bits [expr {64 * ($index / 2)}] 64]
+    set first [expr {64 * ($index / 2)}]
+    set bits {}
+    for {set bit $first} {$bit < $first + 64} {incr bit} {
+      lappend bits [expr {$bit % 512}]
+    }
   }
-  if {$place ne ""} {
-    pin $register {*}$place
-    incr select_pinned
-  }
+  pin $register {*}[tiles_centre $tile_of $bits]
+  incr select_pinned
 }
 
 # egress port side: the skid, the gearbox beat and their controls in rows east of the port registers,
@@ -192,5 +232,5 @@ foreach {pattern offset} {
 }
 
 puts "clusters: $east_pinned registers at the east end ([format %.1f $east_width] um wide), $stage_pinned spine stage\
-  registers at their columns, [llength $events] counter event registers midway, $select_pinned egress selects beside\
-  the row FIFO's input, $egress_pinned egress registers beside the dma_out ports"
+  registers at their columns, [llength $events] counter event registers midway, $fifo_pinned row FIFO registers and $select_pinned\
+  selects west of the stripe buffer, $egress_pinned egress registers beside the dma_out ports"

@@ -4,7 +4,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set head_width 115.0
+set head_width 125.0
 set spine_height 120.0
 set channel 10.0
 set die_margin 1.08
@@ -62,9 +62,11 @@ set strip [expr {max(12 * $row_height, ceil($strip_needed / $row_height) * $row_
 set die_width [expr {ceil((2 * $die_margin + $head_width + 4 * $partition_width + 3 * $channel) / $grid) * $grid}]
 set stack_height [expr {2 * ($strip + $partition_height) + $spine_height}]
 
-# the head's stripe columns of eight SRAMs must fit too; any height they add goes to the spine
+# the head's stripe columns of six SRAMs, with the corridor between their halves, must fit too; any height
+# they add goes to the spine
 set stripe_master [$db findMaster fakeregfile_128x64]
-set stripe_height [expr {8 * double([$stripe_master getHeight]) / $dbu + 2 * $::env(MACRO_ROWS_HALO_Y)}]
+set least_corridor 40.0
+set stripe_height [expr {6 * double([$stripe_master getHeight]) / $dbu + 2 * $::env(MACRO_ROWS_HALO_Y) + $least_corridor}]
 set die_height [expr {ceil((2 * $die_margin + max($stack_height, $stripe_height)) / $grid) * $grid}]
 set column_x {}
 set east [expr {$die_width - $die_margin}]

@@ -55,25 +55,42 @@ if {[llength $stripe] != 24 || [llength $east_end] != 3} {
   utl::error FLW 942 "expected 24 stripe and 3 east-end SRAMs, found [llength $stripe] and [llength $east_end]"
 }
 
-# stripe buffer: three columns of eight, word order up each column; the first two share a pin channel.
-# West of them lie the host ingress and the egress row FIFO (12,288 flops, about 7,000 um2 with its
-# read multiplexer), at about half density over the die's height.
+# Stripe buffer: four columns of six, three SRAMs south and three north of a corridor at the spine's
+# height. The SRAMs block M2 and M4, so over them only M6 runs east and west. The corridor is kept free of
+# cells and carries the egress rows west to the row FIFO, which lies between the stripe buffer and the
+# host ports, while the SRAMs' own data crosses over them on M6. The middle columns face each other across
+# a pin channel, and the outer columns face the ingress to the west and the encoder to the east.
 set pin_channel 4.0
 set back_gap 1.0
-set west_logic 55.0
+set west_logic 70.0
 set sram_width [expr {double([[[$block findInst [lindex $stripe 0]] getMaster] getWidth]) / $dbu}]
 set sram_height [expr {double([[[$block findInst [lindex $stripe 0]] getMaster] getHeight]) / $dbu}]
 set column_x [list [expr {$core_x0 + $west_logic}] \
-  [expr {$core_x0 + $west_logic + $sram_width + $pin_channel}] \
-  [expr {$core_x0 + $west_logic + 2 * $sram_width + $pin_channel + $back_gap}]]
-set y0 [expr {round(($die_height - 8 * $sram_height) / 2 / 0.27) * 0.27}]
+  [expr {$core_x0 + $west_logic + $sram_width + $back_gap}] \
+  [expr {$core_x0 + $west_logic + 2 * $sram_width + $back_gap + $pin_channel}] \
+  [expr {$core_x0 + $west_logic + 3 * $sram_width + 2 * $back_gap + $pin_channel}]]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set halo $::env(MACRO_ROWS_HALO_Y)
+set stack_y [list [expr {ceil(($core_y0 + $halo) / 0.27) * 0.27}] \
+  [expr {floor(($core_y1 - $halo - 3 * $sram_height) / 0.27) * 0.27}]]
 set index 0
 foreach name [lsort -dictionary $stripe] {
-  set column [expr {$index / 8}]
-  set orientation [lindex {MY R0 MY} $column]
-  place $name [lindex $column_x $column] [expr {$y0 + ($index % 8) * $sram_height}] $orientation
+  set column [expr {$index / 6}]
+  set stack [expr {($index % 6) / 3}]
+  set orientation [lindex {R0 MY R0 MY} $column]
+  place $name [lindex $column_x $column] [expr {[lindex $stack_y $stack] + ($index % 3) * $sram_height}] $orientation
   incr index
 }
+set corridor_y0 [expr {[lindex $stack_y 0] + 3 * $sram_height}]
+set corridor_y1 [lindex $stack_y 1]
+set corridor_x0 [expr {[lindex $column_x 0] - $::env(MACRO_ROWS_HALO_X)}]
+set corridor_x1 [expr {[lindex $column_x 3] + $sram_width + $::env(MACRO_ROWS_HALO_X)}]
+set corridor [odb::dbBlockage_create $block [expr {round($corridor_x0 * $dbu)}] [expr {round($corridor_y0 * $dbu)}] \
+  [expr {round($corridor_x1 * $dbu)}] [expr {round($corridor_y1 * $dbu)}]]
+$corridor setSoft
+puts [format "  stripe corridor %.2f to %.2f um, kept free of cells from %.2f to %.2f um" $corridor_y0 $corridor_y1 \
+  $corridor_x0 $corridor_x1]
 
 # coefficient tables and descriptor RAM at the east end of the spine, pins facing the tracker
 set spine_y0 [block_property ecte_spine_y0]
@@ -83,7 +100,7 @@ foreach name [lsort -dictionary $east_end] {
   set master [[$block findInst $name] getMaster]
   set width [expr {double([$master getWidth]) / $dbu}]
   set height [expr {double([$master getHeight]) / $dbu}]
-  set x [expr {$x - $width}]
+  set x [expr {floor(($x - $width) / 0.054) * 0.054}]
   set y [expr {round((($spine_y0 + $spine_y1) / 2 - $height / 2) / 0.27) * 0.27}]
   place $name $x $y R0
   set x [expr {$x - $pin_channel}]

@@ -54,20 +54,26 @@ for {set index 0} {$index < 48} {incr index} {
   incr placed
 }
 
-# host, control, clock, reset and the top's own scan ports on the west edge; each stream's handshake
-# lies in the middle of its data bits, which shortens the spread of its fan-out
+# host, control, clock, reset and the top's own scan ports on the west edge. The egress beat comes west
+# through the stripe buffer's corridor, so the host output bits are centred on the edge, and the host input
+# bits, which fan out to every stripe SRAM, take its two ends. Each stream's handshake lies in the middle.
 proc around_middle {bits middle} {
   set half [expr {[llength $bits] / 2}]
   return [concat [lrange $bits 0 [expr {$half - 1}]] $middle [lrange $bits $half end]]
 }
-set host_in [around_middle [buses dma_in_data dma_in_desc] [buses dma_in_valid dma_in_ready dma_in_start dma_in_end]]
+set host_in [buses dma_in_data dma_in_desc]
+set host_in_handshake [buses dma_in_valid dma_in_ready dma_in_start dma_in_end]
 set control [buses axil_awvalid axil_awready axil_awaddr axil_awprot axil_wvalid axil_wready axil_wdata axil_wstrb \
   axil_bvalid axil_bready axil_bresp axil_arvalid axil_arready axil_araddr axil_arprot axil_rvalid axil_rready \
   axil_rdata axil_rresp cfg_clk_out]
 set middle [buses core_clk core_rst_n scan_en scan_mode {scan_in[0]} {scan_in[1]} {scan_out[0]} {scan_out[1]}]
 set host_out [around_middle [buses dma_out_desc dma_out_data] \
   [buses dma_out_valid dma_out_ready dma_out_start dma_out_end]]
-set west [concat $host_out $middle $control $host_in]
+set total [expr {[llength $host_in] + [llength $host_in_handshake] + [llength $control] + [llength $middle] \
+  + [llength $host_out]}]
+set below [expr {$total / 2 - [llength $host_out] / 2}]
+set west [concat [lrange $host_in 0 [expr {$below - 1}]] $host_out $middle $host_in_handshake $control \
+  [lrange $host_in $below end]]
 place_edge_pins $west left 1.0 [expr {$die_height - 1.0}] {M4 M6}
 
 check_pins_placed
