@@ -138,7 +138,7 @@ $(1)_ROUTE_FLOW = $$($(1)_FLOW) DONT_USE_CELLS='$(ROUTE_DONT_USE)' $$($(1)_GRT_A
 route-inputs-$(1): $$($(1)_RESULTS)/3_place.odb
 	@$$(call restamp,$$($(1)_RESULTS)/cts.stamp,$(ROUTE_DONT_USE),$$($(1)_CTS_SCRIPTS),$$($(1)_RESULTS)/4_1_cts.odb)
 	@$$(call restamp,$$($(1)_RESULTS)/grt.stamp,$$($(1)_GRT_ARGS),$$($(1)_GRT_SCRIPTS),$$($(1)_RESULTS)/5_1_grt.odb)
-	@$$(call restamp,$$($(1)_RESULTS)/final.stamp,,$$($(1)_FINAL_SCRIPTS),$$($(1)_RESULTS)/6_1_fill.odb)
+	@$$(call restamp,$$($(1)_RESULTS)/final.stamp,$$($(1)_FINAL_ARGS),$$($(1)_FINAL_SCRIPTS),$$($(1)_RESULTS)/6_1_fill.odb)
 
 # clock tree, repair, global and detailed routing, each stage's database kept
 $$($(1)_RESULTS)/5_2_route.odb: route-inputs-$(1)
@@ -147,12 +147,12 @@ $$($(1)_RESULTS)/5_2_route.odb: route-inputs-$(1)
 	@{ grep -h "SRAM clock trunk\|delay buffers at\|worst slack\|hold buffers" \
 	    $$($(1)_LOGS)/4_1_cts.log $$($(1)_LOGS)/5_1_grt.log; \
 	  grep -h "GRT-9010\|GRT-9011" $$($(1)_LOGS)/5_1_grt.log; \
-	  grep -h "Number of violations\|DRT-9910\|Violations left" $$($(1)_LOGS)/5_2_route.log | tail -2; \
+	  grep -h "Number of violations\|DRT-9910\|Violations left\|^detailed routing:" $$($(1)_LOGS)/5_2_route.log | tail -3; \
 	} | tee $(BUILD)/$(1)/route_summary.txt
 
 # fill, final report with extracted parasitics, GDS, and the hand-off copies
 $$($(1)_RESULTS)/6_final.gds: route-inputs-$(1) $$($(1)_RESULTS)/5_2_route.odb
-	+$$($(1)_ROUTE_FLOW) finish
+	+$$($(1)_ROUTE_FLOW) $$($(1)_FINAL_ARGS) finish
 	@$(PYTHON) flow/scripts/stage_times.py $$($(1)_LOGS) > $(BUILD)/$(1)/stage_times.txt
 	@for kind in def gds v spef; do cp $$($(1)_RESULTS)/6_final.$$$$kind $(BUILD)/$(1)/final.$$$$kind; done
 	@sed -n '/^final timing/,$$$$p' $$($(1)_LOGS)/6_report.log > $(BUILD)/$(1)/final_report.txt
