@@ -56,9 +56,9 @@ ecte_top_FINAL_SCRIPTS = flow/scripts/ecte_top_final_report.tcl flow/scripts/ect
 
 include tools/flow.mk
 
-# The top's detailed routing does not close yet, so its flow in CI, and its equivalence check, end at
-# global routing.
-ecte_top_LAST_DB = $(ecte_top_RESULTS)/5_1_grt.odb
+# The top's detailed routing leaves shorts, which extraction refuses, so its flow in CI, and its
+# equivalence check, end at detailed routing.
+ecte_top_LAST_DB = $(ecte_top_RESULTS)/5_2_route.odb
 include checks/checks.mk
 -include tb/bench.mk
 -include ci.mk
@@ -84,20 +84,22 @@ final-ecte_top: $(ecte_top_RESULTS)/6_final.gds
 
 # the partition through routing and its views, the top as far as its flow goes, then the floorplan and
 # scan targets of the placed levels, and slack and router violations against the open items
-ci-flow: place-ecte_rail final-ecte_rail place-ecte_top grt-ecte_top
+ci-flow: place-ecte_rail final-ecte_rail place-ecte_top route-ecte_top
 	$(MAKE) floorplan-check
 	$(MAKE) flow-results
 
 flow-results:
 	$(PYTHON) checks/flow_results.py $(BUILD) signoff/pending
 
-# a fast-corner hold miss and router violations must fail, a listed placement miss must not
+# a fast-corner hold miss and router violations must fail, a listed routed level without extracted slack
+# must not
 flow-results-faults:
 	@if $(PYTHON) checks/flow_results.py tests/cases/flow_results tests/cases/flow_results/pending \
 	    > $(BUILD)/flow_results_faults.log; then echo "flow results: the damaged reports passed"; exit 1; fi
 	@grep -q "^FAIL  routed-hold-ecte_rail-fast" $(BUILD)/flow_results_faults.log
 	@grep -q "^FAIL  router-drc-ecte_rail" $(BUILD)/flow_results_faults.log
-	@grep -q "^OPEN  placed-setup-ecte_top" $(BUILD)/flow_results_faults.log
+	@grep -q "^OPEN  routed-slack-ecte_top" $(BUILD)/flow_results_faults.log
+	@grep -q "^FAIL  router-drc-ecte_top" $(BUILD)/flow_results_faults.log
 	@echo "flow results: damaged reports caught"
 
 model:

@@ -38,8 +38,11 @@ for level in ("ecte_rail", "ecte_top"):
     level_dir = build / level
     if not (level_dir / "final_report.txt").exists() and not (level_dir / "route_summary.txt").exists():
         continue
-    report = read(level_dir / "final_report.txt")
-    if report is not None:
+    # a routed level whose extraction refuses the layout (shorts) has no final report, an open item at most
+    report = (level_dir / "final_report.txt").read_text() if (level_dir / "final_report.txt").is_file() else None
+    if report is None:
+        judge(f"routed-slack-{level}", True, "no final report with extracted slack")
+    else:
         slacks = re.findall(r"^(slow|fast)\s+setup worst slack\s+(\S+) tns\s+(\S+)\s+hold worst slack\s+(\S+) tns\s+(\S+)",
                             report, re.M)
         if len(slacks) != 2:
@@ -49,7 +52,9 @@ for level in ("ecte_rail", "ecte_top"):
             judge(f"routed-hold-{level}-{corner}", float(hold) < 0, f"hold {hold} ps, TNS {hold_tns} ps")
     summary = read(level_dir / "route_summary.txt")
     if summary is not None:
-        counts = re.findall(r"Number of violations = (\d+)", summary)
+        counts = re.findall(r"Number of violations = (\d+)|(\d+) violations are left|^detailed routing: (\d+) violations",
+                            summary, re.M)
+        counts = ["".join(groups) for groups in counts]
         if not counts:
             results.append(("FAIL", f"router-drc-{level}", "no violation count from detailed routing"))
         else:
@@ -58,7 +63,7 @@ for level in ("ecte_rail", "ecte_top"):
 # placed levels that do not route yet: setup with ideal clocks
 for level in ("ecte_rail", "ecte_top"):
     level_dir = build / level
-    if (level_dir / "final_report.txt").exists():
+    if (level_dir / "final_report.txt").exists() or (level_dir / "route_summary.txt").exists():
         continue
     report = read(level_dir / "placed_timing.txt")
     if report is None:

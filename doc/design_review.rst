@@ -142,9 +142,11 @@ covers them.
        Specification, section Floorplan), the split between band and spine set from the congestion
        map.
      - global route of ecte_top, with the overflow read at the head's east edge
-     - confirmed at the global route of commit 240d031: the tightest places lie at the head's east
-       edge, and detailed routing leaves 1,524 to 2,615 violations there, at the egress's select cells
-       (run record Top clock tree and routing); open until the top routes
+     - confirmed at the global route of commit 240d031, where the head held most of the 24,136 tracks
+       over capacity, over the SRAM columns (run record Top clock tree and routing). With the stripe
+       buffer split around a corridor and the row FIFO west of it (commit d2a4ed6) 3,114 tracks are
+       over, every net routes, and router violations remain at the SRAMs' pin edges (run record Top
+       head floorplan); open until the top's route closes
    * - R13
      - The tracker's loop is about 760 ps at SS in RVT against 709 ps, and an offset cannot help a
        loop that starts and ends on the same registers.
@@ -214,6 +216,57 @@ covers them.
        lost), test=protocol (fragment refused by a full rail or queued behind a waiting arrival),
        and make model
      - passes
+
+The head's floorplan was changed after the first global route of ecte_top (run record Top head
+floorplan). The change was read again the same way, with only the requirements, the plan and the change
+at hand, and R20 to R23 come from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R20
+     - A lost row carries its descriptor in row bits 1473 to 1535, whose FIFO tiles lie at the north end
+       of the head, while dma_out_desc and its beat register lie at the south end of the host output
+       ports. The bypass from the column-0 row register through those tiles to the beat register is 348
+       to 566 um in one cycle, estimated at 0 to -89 ps at SS, and no register can be added without
+       breaking the 12-cycle bound.
+     - serious
+     - Repair buffers the path in the clock tree stage. Moving the descriptor ports to the north end was
+       tried together with a wider pin channel, and that run routed worse, so the ports stay.
+     - timing of u_host_egress beat_desc at SS after the clock tree stage, and extracted timing
+     - met after the clock tree stage's repair at commit d2a4ed6 (worst path of the top +5.1 ps, placement
+       parasitics); open until the top is extracted
+   * - R21
+     - The row path from the column-0 registers to the FIFO entries is up to 381 um, and the bypass to the
+       beat register up to 520 um, not the 220 um assumed.
+     - serious
+     - none beyond repair; the placed top shows the bypass as its worst path
+     - placed timing of ecte_top and the clock tree stage's repair
+     - placed -146.3 ps (u_spine_reduce.row_data to u_host_egress.beat_data, ideal clocks), met after
+       the clock tree stage's repair (+5.1 ps) at commit d2a4ed6; open until the top is extracted
+   * - R22
+     - The FIFO tiles go up the head in order of the row bit modulo 512 while the output bits go up the
+       edge in index order, so a beat bit can lie up to 136 um above or below its tiles.
+     - minor
+     - output bits j and j + 512 side by side on the edge; tried in the same run as R20's ports and not
+       kept
+     - placed timing of the egress read paths
+     - open
+   * - R23
+     - core_clk and the AXI4-Lite ports stand just above the host outputs, not at the middle of the edge,
+       and their input registers share rows with the host output registers where hold buffers are
+       packed.
+     - minor
+     - none needed; the pin order is as the floorplan script writes it
+     - hold at FF after the clock tree stage's repair
+     - met, +10.0 ps at FF after repair at commit d2a4ed6
 
 Two weaknesses found later by reasoning have no fix. They are stated in the Specification, section
 Known limitations.

@@ -451,13 +451,27 @@ Spine
   at the head's east edge.
 
 Head
-  The head is the west end of the top, the full die height. It holds the stripe buffer in three
-  columns of eight SRAMs (8 × 33.6 um + 2 um = 270.8 um tall), the egress FIFO and gearbox, the
-  ingress, the parity encoder, csr and clock_reset. The two inner columns face each other across one
-  2.4 um pin channel and the third column has its own, so the SRAMs take 3 × 8.36 + 2 × 2.4 + 2 × 1.2
-  = 32.3 um. The head's cells (about 15,000 of the egress FIFO at 0.24 um², flops mostly, and 17,000
-  others at 0.13 um², so 5,810 um², an estimate) at 62% over its 311 um of rows take 30.1 um. With the
-  5.4 um port strip on the west edge the head is 67.8 um, planned at 70 um.
+  The head is the west end of the top, the full die height. From west to east it holds the host
+  ports' registers, the egress row FIFO with its head multiplexer and gearbox, the stripe buffer, and
+  a strip for the parity encoder's first stage. The ingress, csr and clock_reset share the west part.
+
+  The SRAMs block M1 to M4, so over them only M6 runs east and west. Three full-height columns of
+  eight would leave every east-west signal of the head on M6 over 269 um, about 2,950 tracks after
+  the router's derating, against about 2,600 signals that must cross them (each SRAM's 64 write or
+  64 read bits, 1,536 in all, and the 1,024-bit egress beat). The stripe buffer is therefore built as
+  four columns of six, three SRAMs at the south edge and three at the north edge, with a corridor of
+  63.4 um between the two stacks at the spine's height. The corridor holds no cells (a soft
+  placement blockage), so M2, M4 and M6 all run through it, about 2,800 tracks, and M6 over the
+  stacks gives about 2,200 more. The outer columns face the west part and the encoder strip, and the
+  two inner columns face each other across a 4 um pin channel, so the SRAMs take 4 × 8.36 + 4 + 2 × 1
+  = 39.4 um.
+
+  The row FIFO (8 × 1,536 flops, about 4,500 um² with its held row part) lies west of the stripe
+  buffer, where no other traffic passes, so only the rebuilt row crosses the head, once, through the
+  corridor. Each row bit has a tile of its eight entries, and bits b, b + 512 and b + 1024, which the
+  gearbox joins in one beat bit, have neighbouring tiles. The tiles fill 49 um by 263 um at about a
+  third of the area in flops. With 17 um for the port registers and 4 um to the SRAMs' halo the west
+  part is 70 um, and with a 14 um encoder strip the head is 124 um.
 
 Port strip and channels
   A strip of 20 rows (5.4 um) lies between each rail edge and the die edge, and on the west and east
@@ -470,21 +484,24 @@ Port strip and channels
 Die
   .. list-table::
      :header-rows: 1
-     :widths: 20 60 20
+     :widths: 16 42 14 28
 
      * - dimension
-       - derivation
-       - value
+       - planned derivation
+       - planned
+       - built (floorplan script)
      * - width
        - 70 (head) + 4 × 120.96 + 3 × 10 (channels) + 5.4 (east strip)
        - 589.2 um
+       - 2.16 margins + 123.9 head + 4 × 120.96 + 3 × 10.37 = 641.1 um
      * - height
        - 2 × (5.4 + 90.72) + 130 (spine)
        - 322.2 um
+       - 2.16 margins + 2 × (4.32 strip + 69.12) + 119.8 spine = 269.6 um
 
-  The die is therefore about 589 x 322 um. All of these sizes are estimates that follow from the
-  partition's cell area. The trial synthesis replaces the cell counts, the floorplan then fixes the
-  outline, and the global route of ecte_top confirms the spine.
+  The planned sizes followed from the partition's estimated cell area. The trial synthesis gave a
+  partition of 120.96 × 69.12 um, the floorplan script fixes the outline from the netlists, and the
+  global route of ecte_top set the head (section Head above, run record Top head floorplan).
 
 Routing layers
 --------------

@@ -219,6 +219,61 @@ and decap.
      - 90,300 in the first round
      - 30,085
      - Top clock tree and routing
+   * - top head, three columns of eight (rerun)
+     - 70f068d
+     - ecte_top
+     - global route
+     - -320.4 (global routes)
+     - n/a
+     - -93.3 (SS)
+     - 24,136
+     - not run
+     - 30,539
+     - Top head floorplan
+   * - top head, corridor without blockage
+     - d2a4ed6 (first try)
+     - ecte_top
+     - global route
+     - +9.9 (after the tree)
+     - 0
+     - -57.1
+     - 30,411
+     - not run
+     - 30,533
+     - Top head floorplan
+   * - top head, corridor and west row FIFO
+     - d2a4ed6
+     - ecte_top
+     - detailed route, not closed
+     - +5.1 after the tree, -215.0 on global routes
+     - -153,900 on global routes
+     - +10.0 after the tree, -154.1 on global routes
+     - 3,114
+     - 261
+     - 31,042
+     - Top head floorplan
+   * - top head, 6 um pin channel and paired output pins
+     - d2a4ed6 with changes
+     - ecte_top
+     - global route, stopped
+     - +11.2 (after the tree)
+     - 0
+     - +2.7
+     - about 10,200 in the congestion report
+     - not run
+     - n/a
+     - Top head floorplan
+   * - top head 135 um, east-end RAMs stacked
+     - d2a4ed6 with changes
+     - ecte_top
+     - global route, stopped
+     - -379.7 (global routes)
+     - -71,513
+     - -132.4
+     - 9,001
+     - not run
+     - 30,623
+     - Top head floorplan
 
 The layout pictures in ``pictures/`` are made by the flow's picture rule
 (``make runs/pictures/LEVEL_STAGE.png``) from the DEF of that stage; they are generated files.

@@ -3,8 +3,8 @@
 # VDD and odd columns VSS, each bump on the two M9 straps of its net that run under it, 5 um apart
 import sys
 
-die_width = float(sys.argv[1]) if len(sys.argv) > 1 else 631.296
-die_height = float(sys.argv[2]) if len(sys.argv) > 2 else 273.6
+die_width = float(sys.argv[1]) if len(sys.argv) > 1 else 641.088
+die_height = float(sys.argv[2]) if len(sys.argv) > 2 else 269.568
 pad = 8.0
 
 columns = [20.0 + 40.0 * c for c in range(64) if 20.0 + 40.0 * c + pad <= die_width]
