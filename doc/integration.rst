@@ -9,9 +9,11 @@ Interface document, and sizes, clocks and the power plan in the Specification.
 Hand-off views
 --------------
 
-The repository's Makefile is to build every view from a clean checkout. No view has been built yet,
-because no level has been routed. Until sign-off passes at every level, the views come from the best
-routed database, and the README states that the block is not signed off.
+The repository's Makefile builds every view from a clean checkout. The partition's GDS, LEF,
+Liberty of each corner, netlist and SPEF are built from its signed-off layout (``make final-ecte_rail``).
+The top's views wait for a top whose detailed routing closes, since extraction refuses the layout until
+then. Until sign-off passes at every level, the views come from the best routed database, and the README
+states that the block is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +47,17 @@ routed database, and the README states that the block is not signed off.
 
 The SRAM views of the kit are typical only and carry a 10% derate, so every Liberty arc and every
 figure that rests on an SRAM path is an estimate.
+
+Pin placement
+-------------
+
+The rail ports of rail r lie on the die edge straight above (rails 0 to 3, north edge) or below (rails
+4 to 7, south edge) the partition pins that they feed, on the same layer. Every other port is on the
+west edge, on M4 and M6 in turn. From south to north the west edge holds the lower part of the
+dma_in data and descriptor bits, the dma_out descriptor and data bits with their handshake in the
+middle, then core_clk, core_rst_n and the top's scan ports, the dma_in handshake, the AXI4-Lite ports
+with cfg_clk_out, and the rest of the dma_in bits. The dma_out bits stand level with the stripe
+buffer's corridor, through which the rebuilt rows cross the head.
 
 Clocks at the boundary
 ----------------------
