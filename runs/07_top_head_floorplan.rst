@@ -129,8 +129,9 @@ The extraction of the final report refuses a layout with shorts (85 faults), and
 shorted nets are left open (84 faults), so the top has no
 extracted timing, GDS or sign-off run from this floorplan. On global routes, setup reads -215.0 ps
 and hold -135.4 ps (SS) and -154.1 ps (FF), and the core_clk tree reads 839.3 ps at SS against 654.4
-ps after the tree with placement parasitics, with a spread of 134.5 ps. Whether the detailed routes
-and extraction confirm that rise is not known yet.
+ps after the tree with placement parasitics, with a spread of 134.5 ps. The detailed routes of the
+2,381 clock nets measure 98,261 um against 62,011 um of half-perimeter, so the trees take no large
+detour. Whether extraction confirms the rise, and its cause, is not known yet.
 
 What was not run
 ----------------
