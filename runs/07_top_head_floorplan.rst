@@ -101,7 +101,10 @@ routes and dropped, each ending worse:
    * - global routing with half the M5 and M6 tracks over each SRAM
      - 362
 
-The violations gather where the SRAMs' pins meet other traffic, in places that hold few cells (11 to
+The layout pictures show the placement (``pictures/ecte_top_placed.png``: the FIFO tiles in the west
+part, the empty corridor between the SRAM stacks) and the detailed routes with their violations
+(``pictures/ecte_top_routed.png``, from the DEF of the routed database). The violations gather where
+the SRAMs' pins meet other traffic, in places that hold few cells (11 to
 30% of their area), so the wires, not the cells, fill them:
 
 * the pin channel of the two middle columns where it opens into the corridor, x 88 to 95 um, y 160 to
