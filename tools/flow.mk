@@ -90,6 +90,10 @@ $(BUILD)/$(1)/placed.def: $$($(1)_RESULTS)/3_place.odb flow/scripts/write_def.tc
 	PNR_DB=$$< PNR_DEF=$$@ $(PNR_EXE) -exit -no_init flow/scripts/write_def.tcl > $$(@D)/placed_def.log 2>&1 \
 	  || { tail $$(@D)/placed_def.log; exit 1; }
 
+$(BUILD)/$(1)/routed.def: $$($(1)_RESULTS)/5_2_route.odb flow/scripts/write_def.tcl
+	PNR_DB=$$< PNR_DEF=$$@ $(PNR_EXE) -exit -no_init flow/scripts/write_def.tcl > $$(@D)/routed_def.log 2>&1 \
+	  || { tail $$(@D)/routed_def.log; exit 1; }
+
 $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def flow/scripts/placed_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$$($(1)_PICTURE_LEFS) $$(filter %.lef,$$($(1)_ABSTRACT_VIEWS))' PICTURE_DEF=$$< PICTURE=$$@ \
 	  $(PICTURE_EXE) -exit -no_init -threads 2 flow/scripts/placed_picture.tcl > $$(@D)/placed_png.log 2>&1 \
