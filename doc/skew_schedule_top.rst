@@ -20,7 +20,7 @@ Scheduled offsets
 
 An offset is the clock pin's latency less the mean register latency of the same clock at the same
 corner, with the top's registers as the reference. A negative offset is an early clock. The figures
-after the tree are those of the clock tree stage of the flow at commit 240d031 after repair, with
+after the tree are those of the clock tree stage of the flow at commit d2a4ed6 after repair, with
 placement parasitics, so they are estimates until the top is routed and extracted. Every figure that
 rests on the SRAM views is an estimate, because those views are typical only and carry a 10% derate.
 
@@ -39,34 +39,35 @@ rests on the SRAM views is an estimate, because those views are typical only and
      - 26
      - core_clk
      - -40 ps
-     - -74.7 to -4.1 ps
-     - -44.8 to +5.8 ps
+     - -56.6 to +111.4 ps
+     - -33.7 to +142.1 ps
      - hold at ``raddr_in`` and ``ren_in`` from the parity encoder's and the decode control's address registers
    * - stripe buffer write clocks (``wclk`` of the 24 128x64)
      - 24
      - core_clk
      - -40 ps
-     - -74.6 to -4.0 ps
-     - -44.7 to +5.9 ps
+     - -28.2 to +111.3 ps
+     - +6.1 to +142.0 ps
      - hold at the write pins from the ingress's row registers
    * - coefficient bank write clocks (``wclk`` of the 2 128x64)
      - 2
      - cfg_clk
      - -40 ps
-     - -39.2 to -38.3 ps
-     - -20.9 to -20.1 ps
+     - -49.5 to -48.6 ps
+     - -36.7 to -35.8 ps
      - hold at the write pins from the control registers
    * - descriptor RAM clock (``clk`` of the 256x32)
      - 1
      - core_clk
      - -40 ps
-     - -46.7 ps
-     - -24.9 ps
+     - -50.0 ps
+     - -27.8 ps
      - hold at its address and write pins from the tracker
 
-The stripe buffer's 48 clock pins lie in three columns along the head, and their branches tap the
-register tree at nets whose latencies differ by up to 70 ps at SS, so they do not yet meet the schedule
-within 15 ps. A trunk of their own, as the coefficient write clocks have, is the next step.
+The stripe buffer's 48 clock pins lie in four columns of two stacks along the head. Their branches
+came -97.2 to -1.8 ps from the mean when they were hung on the tree, and the clock tree stage's repair
+then moved them later, so they do not meet the schedule within 15 ps. A trunk of their own, as the
+coefficient write clocks have, and a tree that repair leaves alone are the next steps.
 
 Partition clock pins
 --------------------
@@ -85,7 +86,7 @@ mean register latency, so its registers have an offset of 0 ps across the levels
    * - ``core_clk`` of the eight partitions
      - core_clk
      - -241.0 ps
-     - -263.6 to -243.7 ps
+     - -255.5 to -223.3 ps
 
 The rail clock pins have no scheduled offset. Their latency is the port buffer's, about 27 ps at SS,
 and the partition's tree gives the rest of the rail clocks' 380 ps target.
