@@ -60,10 +60,10 @@ for level in ("ecte_rail", "ecte_top"):
         else:
             judge(f"router-drc-{level}", int(counts[-1]) > 0, f"{counts[-1]} router violations")
 
-# placed levels that do not route yet: setup with ideal clocks
+# placed levels without extracted slack yet: setup with ideal clocks
 for level in ("ecte_rail", "ecte_top"):
     level_dir = build / level
-    if (level_dir / "final_report.txt").exists() or (level_dir / "route_summary.txt").exists():
+    if (level_dir / "final_report.txt").exists():
         continue
     report = read(level_dir / "placed_timing.txt")
     if report is None:
