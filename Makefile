@@ -28,7 +28,8 @@ ecte_top_SYNTH_VT = LVT
 ecte_top_PNR_VT = LVT SLVT
 ecte_top_FLOORPLAN_SCRIPTS = flow/scripts/ecte_top_floorplan.tcl flow/scripts/ecte_top_pins.tcl \
   flow/scripts/ecte_top_macros.tcl flow/scripts/ecte_top_route_macros.tcl flow/scripts/scan_swap.tcl \
-  flow/scripts/scan_cells.tcl flow/scripts/pin_rows.tcl flow/scripts/ecte_top_rc.tcl
+  flow/scripts/scan_cells.tcl flow/scripts/pin_rows.tcl flow/scripts/ecte_top_rc.tcl \
+  flow/scripts/ecte_top_floorplan_post.tcl flow/scripts/sram_mask_ties.tcl
 ecte_top_PDN_SCRIPTS = flow/scripts/ecte_top_pdn.tcl
 ecte_top_PLACE_SCRIPTS = flow/scripts/pipeline_spread.tcl flow/scripts/ecte_top_clusters.tcl flow/scripts/ecte_top_global_place.tcl \
   flow/scripts/scan_stitch.tcl

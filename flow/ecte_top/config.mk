@@ -20,7 +20,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/ecte_top_rc.tcl
 # floorplan: partitions beside the spine, head at the west end, pins over their partitions
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/ecte_top_floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/ecte_top_pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/ecte_top_floorplan_post.tcl
 # partitions and SRAMs by the floorplan, then each onto the pin tracks that the router needs
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/ecte_top_route_macros.tcl
 # keep-out around each macro that the placers honour; the flow default of 10 um closes the channels

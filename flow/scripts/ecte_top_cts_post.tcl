@@ -107,9 +107,9 @@ proc pad_root {clock target master} {
 }
 
 # branch buffer
-# A group of macro clock pins gets one buffer beside it, fed from the tap of the clock's ungated tree that
-# brings the pins nearest their target latency at the slow corner. The first guess goes by the tap's own
-# latency and the branch's delay from the nearest tap; the six likeliest taps within reach are then timed.
+# A group of macro clock pins gets one buffer beside it, legalized at once and then held in place, so that
+# the repairs after the tree leave its wires as they were timed. It is fed from the tap of the clock's
+# ungated tree that brings the pins nearest their target latency at the slow corner.
 proc hang_on_tree {iterms clock target master name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -118,6 +118,24 @@ proc hang_on_tree {iterms clock target master name} {
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 
+  set nearest [lindex [lsort -real -index 4 [clock_taps $clock $x $y]] 0]
+  foreach iterm $iterms {
+    $iterm connect [lindex $nearest 0]
+  }
+  set pins [lmap iterm $iterms {sta_pin $iterm}]
+  set branch [insert_buffer -buffer_cell $master -load_pins $pins -buffer_name $name -net_name $name \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  set branch_inst [$block findInst [get_full_name $branch]]
+  detailed_placement
+  $branch_inst setPlacementStatus FIRM
+  tune_branch $branch_inst $pins $clock $target
+  return [list $branch_inst $pins $clock $target]
+}
+
+# each tap of the clock's ungated tree: net, latency at the slow corner, location and distance from x y,
+# only those within 150 um if there are six or more of them
+proc clock_taps {clock x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set taps {}
   foreach net [ungated_nets $clock] {
     set driver [$net getFirstOutput]
@@ -130,20 +148,21 @@ proc hang_on_tree {iterms clock target master name} {
   }
   set near [lmap tap $taps {expr {[lindex $tap 4] <= 150.0 ? $tap : [continue]}}]
   if {[llength $near] >= 6} {
-    set taps $near
+    return $near
   }
-  set nearest [lindex [lsort -real -index 4 $taps] 0]
+  return $taps
+}
 
-  foreach iterm $iterms {
-    $iterm connect [lindex $nearest 0]
-  }
-  set pins [lmap iterm $iterms {sta_pin $iterm}]
-  set branch [insert_buffer -buffer_cell $master -load_pins $pins -buffer_name $name -net_name $name \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
-  set branch_inst [$block findInst [get_full_name $branch]]
+# The first guess goes by each tap's own latency and the branch's delay from its present tap; the six
+# likeliest taps are then timed.
+proc tune_branch {branch_inst pins clock target} {
+  $branch_inst setDoNotTouch 0
+  lassign [$branch_inst getLocation] x y
   set input [lindex [lmap iterm [$branch_inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set taps [clock_taps $clock $x $y]
   estimate_parasitics -placement
-  set guess [expr {[mean_pin_latency $pins $clock slow] - [lindex $nearest 1]}]
+  set present [clock_pin_latency [sta_pin [[$input getNet] getFirstOutput]] $clock slow]
+  set guess [expr {[mean_pin_latency $pins $clock slow] - $present}]
 
   set ranked [lsort -real -index 0 [lmap tap $taps {
     list [expr {abs([lindex $tap 1] + $guess - $target) + 0.1 * [lindex $tap 4]}] {*}$tap
@@ -162,7 +181,7 @@ proc hang_on_tree {iterms clock target master name} {
   lassign $best error net
   $input disconnect
   $input connect $net
-  set_dont_touch $branch
+  $branch_inst setDoNotTouch 1
   puts [format "%s: %d pins of %s from %s, %.1f ps off the target of %.1f ps" \
     [$branch_inst getName] [llength $pins] $clock [$net getName] $error $target]
 }
@@ -314,11 +333,12 @@ dict for {clock iterms} $partition_pins {
 estimate_parasitics -placement
 
 # SRAM clock branches
-# SRAM clock pins within 20 um of each other share a branch, due the scheduled lead ahead of their clock's
+# SRAM clock pins within 6 um of each other share a branch, due the scheduled lead ahead of their clock's
 # registers. The lead gives the SRAM inputs their hold time without delay cells. The coefficient RAMs'
 # write clocks lie at the far end from the configuration registers' tree, so they get a trunk of their
 # own from the clock gate, which arrives as early as its length allows.
 set lead $::env(SRAM_CLOCK_LEAD)
+set branches {}
 set register_means [dict create core_clk $core_mean cfg_clk [lindex [register_latency cfg_clk slow] 1]]
 dict for {clock iterms} $sram_pins {
   set target [expr {[dict get $register_means $clock] - $lead}]
@@ -335,7 +355,7 @@ dict for {clock iterms} $sram_pins {
         set close 0
         foreach member $group {
           lassign [$member getAvgXY] found member_x member_y
-          if {abs($x - $member_x) + abs($y - $member_y) <= 20 * $dbu} {
+          if {abs($x - $member_x) + abs($y - $member_y) <= 6 * $dbu} {
             set close 1
             break
           }
@@ -358,9 +378,19 @@ dict for {clock iterms} $sram_pins {
       estimate_parasitics -placement
       pad_trunk $trunk cfg_clk $target $::env(CLOCK_DELAY_BUFFER) sram_clock
     } else {
-      hang_on_tree $group $clock $target $branch_master sram_clock
+      lappend branches [hang_on_tree $group $clock $target $branch_master sram_clock]
     }
   }
+}
+
+# Each branch loads its tap and moves the registers and branches hung before it, so every branch is
+# tuned again once all of them stand, against the registers' mean as it then is.
+foreach clock [lsort -unique [lmap branch $branches {lindex $branch 2}]] {
+  dict set register_means $clock [lindex [register_latency $clock slow] 1]
+}
+foreach branch $branches {
+  lassign $branch branch_inst pins clock
+  tune_branch $branch_inst $pins $clock [expr {[dict get $register_means $clock] - $lead}]
 }
 estimate_parasitics -placement
 report_clock_latencies "tree with the macro clock pins"
@@ -377,12 +407,18 @@ report_checks -path_delay max -scene slow -group_path_count 1 -format end
 report_checks -path_delay min -scene fast -group_path_count 1 -format end
 report_checks -path_delay min -scene fast -group_path_count 1 -digits 1
 
+# the tree before repair, kept to compare the clock paths with those after it
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+set probe_pin [sta_pin [[$block findInst {u_stripe_buffer.gen_ram[23].u_ram.u_ram}] findITerm {wdata_in[0]}]]
+report_checks -to $probe_pin -path_delay min -scene fast -format full_clock_expanded -digits 1
+
 # setup, then hold at every corner with the margin that sign-off's own extraction needs
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+report_checks -to $probe_pin -path_delay min -scene fast -format full_clock_expanded -digits 1
 
 report_stage_timing "timing after repair"
 report_clock_latencies "tree after repair"
