@@ -4,7 +4,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set head_width 125.0
+set head_width 133.0
 set spine_height 120.0
 set channel 10.0
 set die_margin 1.08
