@@ -58,6 +58,13 @@ what = "constant_output"
 names = ["rail_tx_bytes[0]", "rail_tx_bytes[1]", "rail_tx_bytes[3]", "rail_tx_bytes[4]"]
 reason = "a rail beat carries 32 bytes or 4 on the trailer, so bits 0, 1, 3 and 4 of the byte count are always zero"
 
+# The spine XORs the products of all eight partitions, so a fault in one partition's product is seen only
+# at the partition's own decode port.
+[[extra_bench]]
+top = "ecte_rail_tb"
+files = ["tb/ecte_model_pkg.sv", "tb/ecte_bench_pkg.sv", "tb/ecte_rail_source.sv", "tb/ecte_stream_check.sv", "tb/ecte_rail_tb.sv"]
+plusargs = ["+test=decode"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]

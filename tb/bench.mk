@@ -10,9 +10,14 @@ BENCH_TB = tb/ecte_model_pkg.sv tb/ecte_bench_pkg.sv tb/ecte_axil_master.sv tb/e
   tb/ecte_dma_sink.sv tb/ecte_dma_source.sv tb/ecte_rail_sink.sv tb/ecte_rail_source.sv \
   tb/ecte_stream_check.sv tb/ecte_tb.sv
 
+RAIL_BENCH_RUNS = decode
+RAIL_BENCH_RTL = $(filter-out rtl/common/ecte_ram_256x32.sv rtl/top/% rtl/models/fakeram7_256x32.v,$(BENCH_RTL))
+RAIL_BENCH_TB = tb/ecte_model_pkg.sv tb/ecte_bench_pkg.sv tb/ecte_rail_source.sv tb/ecte_stream_check.sv \
+  tb/ecte_rail_tb.sv
+
 include tools/sim.mk
 
-.PHONY: bench bench-twostate fourstate
+.PHONY: bench bench-twostate fourstate bench-rail bench-rail-twostate
 
 $(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB)
 	mkdir -p $(BENCH_DIR)
@@ -71,4 +76,34 @@ fourstate: $(BENCH_DIR)/files.f
 	$(call sim_fourstate,$<,ecte_tb,$(BENCH_SEED),+test=fourstate $(BENCH_PERIOD)) > $$log 2>&1; \
 	status=$$?; \
 	$(bench_verdict); \
+	exit $$failed
+
+# the partition alone, driven and checked at its spine ports
+$(BENCH_DIR)/rail_files.f: $(RAIL_BENCH_RTL) $(BENCH_CELLS) $(RAIL_BENCH_TB)
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(abspath $^) > $@
+
+bench-rail: $(BENCH_DIR)/rail_files.f
+	@failed=0; \
+	for run in $(RAIL_BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/rail_$$run.log; \
+	  $(call sim_fourstate,$<,ecte_rail_tb,$(BENCH_SEED),+test=$$run $(BENCH_PERIOD)) > $$log 2>&1; \
+	  status=$$?; \
+	  $(bench_verdict); \
+	done; \
+	exit $$failed
+
+$(BENCH_DIR)/rail_twostate/Vecte_rail_tb: $(BENCH_DIR)/rail_files.f
+	$(call sim_twostate_build,$(abspath $<),ecte_rail_tb,$(abspath $(BENCH_DIR)/rail_twostate)) > $(BENCH_DIR)/rail_twostate_build.log 2>&1
+
+bench-rail-twostate: $(BENCH_DIR)/rail_twostate/Vecte_rail_tb
+	@failed=0; \
+	for run in $(RAIL_BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/rail_$$run.twostate.log; \
+	  start=$$(date +%s.%N); \
+	  $(call sim_twostate_run,$(BENCH_DIR)/rail_twostate,ecte_rail_tb,$(BENCH_SEED),+test=$$run $(BENCH_PERIOD)) > $$log 2>&1; \
+	  status=$$?; \
+	  echo "wall $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
+	  $(bench_verdict); \
+	done; \
 	exit $$failed

@@ -65,9 +65,9 @@ module ecte_dma_source (
       valid <= 1'b1;
       data <= message.dma_beat(index);
       desc <= (index == 0) ? message.desc : {$urandom(), $urandom()};
-      // an error position of -2 clears the flag on its own beat instead
-      start <= (index == 0 && start_error != -2) || (index == start_error);
-      last <= (index == MESSAGE_BEATS - 1 && end_error != -2) || (index == end_error);
+      // an error position of -2 clears the flag on its own beat instead, and -3 sets it on every beat
+      start <= (index == 0 && start_error != -2) || (index == start_error) || (start_error == -3);
+      last <= (index == MESSAGE_BEATS - 1 && end_error != -2) || (index == end_error) || (end_error == -3);
     end else begin
       if (gap > 0)
         gap--;

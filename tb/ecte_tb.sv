@@ -1843,6 +1843,47 @@ module ecte_tb;
     u_axil.write_flush();
   endtask
 
+  // misplaced flags on dma_in are the only event that the ports can raise in every core cycle
+  task automatic send_flagged(ecte_message message, int count, int flag_beat, int errors_each);
+    int target;
+    target = dma_in_sent + count;
+    repeat (count) begin
+      dma_in_queue.push_back(message);
+      dma_in_start_error.push_back(flag_beat);
+      dma_in_end_error.push_back(flag_beat);
+    end
+    wait_until_sent(target, 1.5 * count * MESSAGE_BEATS * core_period_actual + 200.0);
+    wait_core(20);
+    dma_errors_model += count * errors_each;
+  endtask
+
+  // the message is offered again and again with every rail disabled, so that the encoder never waits
+  // for a credit and dma_in takes a beat in every cycle
+  task automatic count_past_low_half();
+    ecte_message message;
+    message = make_message(0, 0);
+    set_tx_disable(8'hff);
+    u_axil.write(DMA_ERRORS, 0);
+    dma_errors_model = 0;
+
+    send_flagged(message, 1365, -3, MESSAGE_BEATS);
+    expect_register(DMA_ERRORS, 32'h0000_fff0, "DMA_ERRORS after 1365 messages with both flags on every beat");
+    send_flagged(message, 15, 17, 1);
+    expect_register(DMA_ERRORS, 32'h0000_ffff, "DMA_ERRORS one event below 65536");
+    send_flagged(message, 1, 17, 1);
+    expect_register(DMA_ERRORS, 32'h0001_0000, "DMA_ERRORS at 65536");
+    send_flagged(message, 1, -3, MESSAGE_BEATS);
+    expect_register(DMA_ERRORS, 32'h0001_0030, "DMA_ERRORS 48 events above 65536");
+    expect_register(MSG_SENT, tx_reference.messages_accepted, "MSG_SENT after the flagged messages");
+
+    u_axil.write(DMA_ERRORS, 0);
+    dma_errors_model = 0;
+    expect_register(DMA_ERRORS, 32'h0, "DMA_ERRORS cleared above 65535");
+    send_flagged(message, 1, 17, 1);
+    expect_register(DMA_ERRORS, 32'h1, "DMA_ERRORS after one event past the clear");
+    set_tx_disable(8'h00);
+  endtask
+
   task automatic test_registers();
     bit [11:0] unmapped [$];
     bit [7:0] epoch;
@@ -1971,6 +2012,10 @@ module ecte_tb;
       tx_stall[r] = 0;
     wait_drain();
     expect_register(STATUS, 32'h0, "STATUS after the MACs resume");
+    check_counters();
+
+    phase("DMA_ERRORS counted past 65535 by beats with misplaced flags, every rail disabled");
+    count_past_low_half();
     check_counters();
 
     // a COEF write reaches its RAM at A+2, so a core reset that asserts before then loses it
@@ -2450,6 +2495,9 @@ module ecte_tb;
     string text;
     real limit_ns;
     limit_ns = 30000.0;
+    // the register run spends 47.6 us carrying a counter past 65,535
+    if ($value$plusargs("test=%s", text) && text == "registers")
+      limit_ns = 80000.0;
     if ($value$plusargs("watchdog_ns=%s", text))
       limit_ns = text.atoreal();
     #(limit_ns);
