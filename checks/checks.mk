@@ -181,6 +181,8 @@ checks_ecte_top_SPEF ?= $(FINAL_BUILD)/ecte_top/final.spef
 checks_ecte_top_DEF ?= $(FINAL_BUILD)/ecte_top/final.def
 checks_ecte_top_SIGNOFF_REPORT ?= $(FINAL_BUILD)/signoff/ecte_top/report.json
 checks_ecte_top_SCHEDULE ?= doc/skew_schedule_top.rst
+# the top's schedule holds its own SRAMs against its own registers; the partitions' have their own
+schedule_ecte_top_EXCLUDE = --exclude 'u_rail*'
 checks_ecte_top_DIR ?= $(CHECKS_DIR)/ecte_top
 PARTITION_INSTANCES = $(addprefix u_rail,0 1 2 3 4 5 6 7)
 
@@ -250,7 +252,7 @@ $(addprefix skew-schedule-,$(CHECK_LEVELS)): skew-schedule-%:
 	@$(call routed_inputs,SKEW SCHEDULE,$*); \
 	test -n "$(checks_$*_SCHEDULE)" || { echo "SKEW SCHEDULE FAIL $*: no skew schedule is named for $*"; exit 1; }; \
 	$(call clock_check,SKEW SCHEDULE,$*,$(checks_$*_DIR)/skew_schedule.log,schedule --schedule $(checks_$*_SCHEDULE) \
-	  --tolerance $(SCHEDULE_TOLERANCE))
+	  --tolerance $(SCHEDULE_TOLERANCE) $(schedule_$*_EXCLUDE))
 
 # setup at SS and hold at FF in both modes, flat
 flat-timing-ecte_top: $(sort $(ecte_top_SRAM_LIBS) $(ecte_rail_SRAM_LIBS))

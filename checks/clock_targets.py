@@ -202,7 +202,8 @@ def levels(args):
 
 
 def schedule(args):
-    rows = [row for row in read_table(args.table) if row["corner"] == CORNER]
+    rows = [row for row in read_table(args.table) if row["corner"] == CORNER
+            and not any(fnmatch.fnmatchcase(row["pin"], pattern + "/*") for pattern in args.exclude)]
     groups = read_schedule(args.schedule)
     means = register_means(rows)
     results = []
@@ -252,6 +253,8 @@ def main():
             command.add_argument("--partitions", required=True, help="instance pattern")
         if name == "schedule":
             command.add_argument("--tolerance", type=float, required=True)
+            command.add_argument("--exclude", action="append", default=[],
+                                 help="instance pattern whose pins the schedule leaves to that level's own")
     args = parser.parse_args()
     name = {"insertion": "INSERTION DELAY", "skew": "CLOCK SKEW", "levels": "LEVEL SKEW",
             "schedule": "SKEW SCHEDULE"}[args.command]
