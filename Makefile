@@ -51,7 +51,10 @@ ecte_top_CTS_SCRIPTS = flow/ecte_top/route.mk flow/scripts/ecte_top_cts_pre.tcl 
 # against their neighbours' switching, which no limit asks for, and the routes then overflowed. The
 # clock tree stage's repair closes setup and hold, and the final report judges the routed result.
 # Detailed routing goes on in further calls from the wires of the last while violations remain.
-ecte_top_GRT_ARGS = SKIP_INCREMENTAL_REPAIR=1 POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/ecte_top_detail_route_post.tcl
+# Repair on the extracted route follows a clean detailed route; CI leaves it out (ROUTED_REPAIR=0).
+ROUTED_REPAIR ?= 1
+ecte_top_GRT_ARGS = SKIP_INCREMENTAL_REPAIR=1 POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/ecte_top_detail_route_post.tcl \
+  ROUTED_REPAIR=$(ROUTED_REPAIR)
 ecte_top_GRT_SCRIPTS = flow/scripts/ecte_top_global_route_post.tcl flow/scripts/ecte_top_detail_route_post.tcl flow/scripts/ecte_top_clock_report.tcl flow/scripts/ecte_rail_cts_report.tcl
 ecte_top_FINAL_SCRIPTS = flow/scripts/ecte_top_final_report.tcl flow/scripts/ecte_top_clock_report.tcl flow/scripts/ecte_rail_cts_report.tcl
 

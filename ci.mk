@@ -13,6 +13,9 @@ include tools/equivalence.mk
 
 ci: $(addprefix ci-signoff-,$(LEVELS)) ci-flow flow-results-faults $(addprefix ci-early-,$(LEVELS)) equivalence
 
+# CI's flow ends at the clean detailed route of each level, before the top's repair on the extracted route
+ci: ROUTED_REPAIR = 0
+
 # The sign-off runs go one after another, while the flow and the equivalence jobs run beside them, so
 # that the machine carries at most a sign-off run and the flow at a time.
 ci-signoff-ecte_top: | ci-signoff-ecte_rail
