@@ -34,6 +34,17 @@ what = "constant_output"
 names = ["rail_tx_bytes[0]", "rail_tx_bytes[1]", "rail_tx_bytes[3]", "rail_tx_bytes[4]", "rail_tx_bytes[6]", "rail_tx_bytes[7]", "rail_tx_bytes[9]", "rail_tx_bytes[10]", "rail_tx_bytes[12]", "rail_tx_bytes[13]", "rail_tx_bytes[15]", "rail_tx_bytes[16]", "rail_tx_bytes[18]", "rail_tx_bytes[19]", "rail_tx_bytes[21]", "rail_tx_bytes[22]", "rail_tx_bytes[24]", "rail_tx_bytes[25]", "rail_tx_bytes[27]", "rail_tx_bytes[28]", "rail_tx_bytes[30]", "rail_tx_bytes[31]", "rail_tx_bytes[33]", "rail_tx_bytes[34]", "rail_tx_bytes[36]", "rail_tx_bytes[37]", "rail_tx_bytes[39]", "rail_tx_bytes[40]", "rail_tx_bytes[42]", "rail_tx_bytes[43]", "rail_tx_bytes[45]", "rail_tx_bytes[46]"]
 reason = "a rail beat carries 32 bytes or 4 on the trailer, so bits 0, 1, 3 and 4 of every byte count are always zero"
 
+# AXI4-Lite: every response is OKAY, and the protection bits and the byte-address bits [1:0] are ignored
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_bresp[1]", "axil_rresp[0]", "axil_rresp[1]"]
+reason = "the control port answers every access with OKAY, as its interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_awprot[0]", "axil_awprot[1]", "axil_awprot[2]", "axil_arprot[0]", "axil_arprot[1]", "axil_arprot[2]"]
+reason = "registers are 32-bit words, so byte-address bits [1:0] are ignored, and the control port ignores the protection bits"
+
 [[macro]]
 name = "ecte_rail"
 lef = "$rail/abstract/final/ecte_rail.lef"
