@@ -4,7 +4,7 @@ PNR_EXE ?= /usr/local/bin/laypnr
 PICTURE_EXE ?= openroad
 PYTHON ?= python3
 SDC_HELPER_DIR ?= /opt/signoff
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 6
 
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB = $(ASAP7_DIR)/lib/NLDM
