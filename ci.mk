@@ -3,8 +3,8 @@ SIGNOFF_CORES ?= 4
 YOSYS ?= yosys
 OPENROAD ?= openroad
 
-# sign-off's checks that need only the sources
-CI_SOURCE_CHECKS ?= lock,design,bench,mutants
+# sign-off's checks that need only the sources, with coverage since the RTL freeze
+CI_SOURCE_CHECKS ?= lock,design,bench,mutants,coverage
 
 include tools/equivalence.mk
 

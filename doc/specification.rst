@@ -471,7 +471,9 @@ Head
   corridor. Each row bit has a tile of its eight entries, and bits b, b + 512 and b + 1024, which the
   gearbox joins in one beat bit, have neighbouring tiles. The tiles fill 49 um by 263 um at about a
   third of the area in flops. With 17 um for the port registers and 4 um to the SRAMs' halo the west
-  part is 70 um, and with a 14 um encoder strip the head is 124 um.
+  part is 70 um. East of the stripe buffer a strip holds the encoder, the east column's pin escapes and
+  the head's north-south traffic. At 14 um it left the router 93 violations at that pin edge, and at
+  22 um none, so the head is 132 um (run record Top route closure).
 
 Port strip and channels
   A strip of 20 rows (5.4 um) lies between each rail edge and the die edge, and on the west and east
@@ -493,7 +495,7 @@ Die
      * - width
        - 70 (head) + 4 × 120.96 + 3 × 10 (channels) + 5.4 (east strip)
        - 589.2 um
-       - 2.16 margins + 123.9 head + 4 × 120.96 + 3 × 10.37 = 641.1 um
+       - 2.16 margins + 132.0 head + 4 × 120.96 + 3 × 10.37 = 649.2 um
      * - height
        - 2 × (5.4 + 90.72) + 130 (spine)
        - 322.2 um
@@ -609,6 +611,14 @@ random messages from random sets of arrived rails. It exits 1 on any mismatch. R
 seed it reported 710 checks passed. With ``--corrupt-coefficient 13`` (bit 0 of pattern 13's entry
 flipped) it reported that all 64 rows of pattern 13 were rebuilt wrong and exited 1. A flip of bit
 20 of pattern 55 (a parity lane) and of bit 0 of the unused pattern 9 were also reported.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f384e67, the last commit that changes ``rtl/``. The top's detailed routing
+and its repair on the extracted route called for no further change of the RTL. A later change of the
+RTL needs a reason from a report, a review or a failing test, stated in its commit message and in a
+run record.
 
 Known limitations
 -----------------

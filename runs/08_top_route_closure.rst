@@ -1,0 +1,130 @@
+Top route closure
+=================
+
+With the head floorplan of the previous record the top's detailed routing left 261 violations, most of
+them where the stripe buffer's pins meet other traffic. Three causes were found in the layout and the
+logs, and each has its own change.
+
+Tie cells in the pin edges
+--------------------------
+
+The stripe buffer writes whole words, so each SRAM's 64 write-mask pins are tied high. The flow's tie
+repair gives every tied pin a tie cell of its own, so 64 cells stood in front of each SRAM's mask pins,
+768 of them in the 4 um pin channel between the middle columns, each with a stack of vias from M1 to the
+SRAM's M4 pin. One tie cell now drives all mask pins of an SRAM (``flow/scripts/sram_mask_ties.tcl``).
+The placer's own repair splits a tie net with many pins again: in a first run it added back 1,512 tie
+cells, legalized them across the columns, and global-route overflow rose from 3,044 to 20,870 tracks. The
+kept nets and cells are now marked so that the repair steps leave them.
+
+A try that also dropped the rows from the pin channels, so that no cell and no supply strap stood in them,
+was taken back. The SRAMs' hold and repair buffers then stood outside the columns, and nets to the middle
+columns crossed the east column twice (9,512 tracks over, against 3,044 with the rows).
+
+M8 straps
+---------
+
+Thirteen violations were Metal Spacing on M8 between the VDD and VSS straps. The rules ask 1.0 um between
+straps wider than 1 um that run side by side; the grid had 0.4 um. The straps stand 1.0 um apart now.
+
+SRAM clock branches
+-------------------
+
+Each group of SRAM clock pins gets a buffer, timed on the tap of the register tree that brings the pins
+nearest their offset. The buffer was timed where it was inserted and legalized later by the repair, which
+moved it by tens of microns, so the stripe buffer's clock pins went from -97.2..-1.8 ps to -28.3..+111.4 ps
+of the register mean. The buffer is now legalized at once and held in place. Groups take pins within 6 um,
+so that one buffer serves the two SRAMs across a pin channel and the outer columns get one each (with 20 um
+one buffer drove a whole row of four columns, and the pins nearest it came 90 ps early). Every branch is
+tuned a second time once all stand, against the register mean as it then is.
+
+East pin edge of the stripe buffer
+----------------------------------
+
+With the three changes above, detailed routing left 192 violations, 93 of them at the east column's pin
+edge, in the strip between the stripe buffer and the first partition column. That strip, 14.5 um wide,
+holds the parity encoder, the east column's pin escapes and the head's north-south traffic, and global
+routing put its tightest place there (119% at (125.4, 52.4) um). The head grew from 125 to 133 um, so the
+strip is 22.5 um wide and the die 649.2 x 269.6 um.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - d2a4ed6
+     - ties, M8, branches (951f77b)
+     - head 133 um (80962b0)
+   * - tracks over capacity at global route
+     - 3,114
+     - 3,044
+     - 1,880
+   * - tightest place at global route
+     - 110% at (110.6, 59.3) um
+     - 119% at (125.4, 52.4) um
+     - 108% at (586.0, 165.3) um
+   * - router violations
+     - 261
+     - 192
+     - 0, after the first call
+   * - after the tree's repair, setup / hold SS / hold FF (ps)
+     - +5.1 / +10.2 / +10.0
+     - +0.4 / +10.0 / +4.4
+     - +9.6 / +10.8 / +10.0
+   * - on global routes, setup / hold SS / hold FF (ps)
+     - -215.0 / -135.4 / -154.1
+     - -145.7 / -70.7 / -84.8
+     - -65.0 / -16.8 / -40.4
+   * - core_clk register latency at SS, mean and spread, on global routes (ps)
+     - 839.3, 134.5
+     - 780.1, 152.9
+     - 729.7, 77.7
+   * - hold buffers, share of cell area
+     - 6.37%
+     - 4.89%
+     - 5.40%
+   * - SLVT share of cells
+     - 18.0%
+     - 17.3%
+     - 11.2%
+
+Extracted timing of the clean route (80962b0)
+---------------------------------------------
+
+The final report, on the flow's extraction with each corner reading the parasitics on its own:
+
+::
+
+  slow   setup worst slack     -6.1 tns      -62.1   hold worst slack    -20.8 tns     -298.4
+  fast   setup worst slack    139.5 tns        0.0   hold worst slack    -50.9 tns   -27385.5
+  core_clk     slow     35387   646.0   673.2   735.3   89.3
+  core_clk     fast     35387   399.1   420.2   486.1   87.0
+
+The core_clk tree's spread at the top's registers grows from 56.8 ps after the tree to 89.3 ps extracted,
+and hold misses at FF follow it (1,862 endpoints in the flat timing check, the worst a scan path from
+the encoder to the decode control, -50.9 ps). Fifteen nets break the 320 ps slew limit at SS, the worst
+at 371 ps. The stripe buffer's clock pins lie -80.4 to +68.0 ps from the register mean, against -40 ps
+scheduled. The project's own checks on this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - insertion delay
+     - pass: core_clk 665.6 ps over the registers of both levels (+2.4%), cfg_clk 755.0 ps, rail clocks
+       395.1 to 395.4 ps
+   * - cross-level skew
+     - pass
+   * - skew schedule
+     - fail: stripe buffer -80.4 to +68.0 ps and descriptor RAM -12.6 ps against -40 ps; the coefficient
+       banks' write clocks pass (-50.1 to -45.7 ps)
+   * - flat timing, func
+     - fail: hold -50.9 ps at FF (1,862 endpoints), setup -100.4 ps at SS on the core reset into the
+       partitions' reset synchronizers (54 endpoints), setup -6.1 ps on core_clk
+
+The flat timing check is the first to see the core reset as one path. The top bounds core_rst_n to the
+partitions' reset pins by a whole core period, and the partition bounds its own part from its pin to its
+synchronizers by another, so together they may take two; the route uses 599.6 ps to the far partition's
+pin and about 210 ps inside it.
