@@ -135,7 +135,8 @@ ROUTE_DONT_USE = $(filter-out *xp*_ASAP7*,$(PNR_DONT_USE)) $(filter-out HB%,$(XP
 DRIVER_TYP_LIB = $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 
 define route_rules
-$(1)_ROUTE_FLOW = $$($(1)_FLOW) DONT_USE_CELLS='$(ROUTE_DONT_USE)' $$($(1)_GRT_ARGS)
+$(1)_ROUTE_FLOW = $$($(1)_FLOW) DONT_USE_CELLS='$(ROUTE_DONT_USE)' ROUTED_REPAIR_TCL=$$(CURDIR)/tools/routed_repair.tcl \
+  $$($(1)_GRT_ARGS)
 
 # each change drops the results from the first stage that reads it; a new placement drops them by date
 .PHONY: route-inputs-$(1)
