@@ -21,16 +21,6 @@ puts "detailed routing: [route_violations] violations after [expr {$calls + 1}] 
 # margins that the tree stage's repair kept for sign-off's own extraction. CI's flow ends at the clean
 # route and leaves this repair out (ROUTED_REPAIR = 0).
 if {$::env(ROUTED_REPAIR) && [route_violations] == 0 && [design_is_routed]} {
-  source $::env(FLOW_SCRIPTS)/ecte_top_clock_report.tcl
-  set_propagated_clock [all_clocks]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  report_stage_timing "timing on the extracted route, before repair"
-
-  repair_routed_timing -setup_margin 5 -hold_margin 8 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_time_limit 2400]
-
-  report_stage_timing "timing on the extracted route, after repair"
-  report_cell_shares "cells after repair on the extracted route"
+  source $::env(ROUTED_REPAIR_TCL)
   puts "detailed routing: [route_violations] violations after the repair on the extracted route"
 }
