@@ -124,7 +124,8 @@ covers them.
      - sign-off power and ir checks of both levels, with the power of each SRAM read from the
        instance list
      - partition done: IR 0.70% (4.89 mV) in the whole sign-off run of commit c52ba34, with every SRAM at
-       its specified power; top not run, because the top does not route yet
+       its specified power; on the routed top the sign-off command's power and IR checks did not finish in
+       the run of commit 9d33d79 (run record Top route closure)
    * - R11
      - A partition's core-domain logic lies in the band without M6 and was fed from M5 only: 3 to 5
        mW over 125 x 31 um drop 4.6 to 7.7 mV, above the partition's share.
@@ -145,8 +146,9 @@ covers them.
      - confirmed at the global route of commit 240d031, where the head held most of the 24,136 tracks
        over capacity, over the SRAM columns (run record Top clock tree and routing). With the stripe
        buffer split around a corridor and the row FIFO west of it (commit d2a4ed6) 3,114 tracks are
-       over, every net routes, and router violations remain at the SRAMs' pin edges (run record Top
-       head floorplan); open until the top's route closes
+       over (run record Top head floorplan); with the strip east of the stripe buffer widened to 22.5 um
+       (commit 80962b0) 1,880 are over, none at the head's east edge, and detailed routing is clean
+       (run record Top route closure). Met
    * - R13
      - The tracker's loop is about 760 ps at SS in RVT against 709 ps, and an offset cannot help a
        loop that starts and ends on the same registers.
@@ -156,8 +158,9 @@ covers them.
      - placed timing of the tracker at SS in the trial run of ecte_top
      - the loop misses by 5.9 ps after placement with ideal clocks at commit dcb2087, and every path of the top
        meets setup (+4.7 ps) after the clock tree stage's repair at commit 240d031, with placement parasitics (run records Top
-       reset distribution and pipelining, Top clock tree and routing); open until the routed top is
-       signed off
+       reset distribution and pipelining, Top clock tree and routing); on the extracted route of commit
+       7e84be3 every core_clk path meets setup (+3.6 ps in the final report, +4.2 ps flat with the
+       partitions), run record Top route closure; open until the top is signed off
    * - R14
      - After a sender's core reset its sequence numbers restart at 0. A receiver slot that holds
        five fragments of the old message 0 takes one fragment of the new message 0 and rebuilds a
@@ -241,16 +244,17 @@ at hand, and R20 to R23 come from that reading.
      - Repair buffers the path in the clock tree stage. Moving the descriptor ports to the north end was
        tried together with a wider pin channel, and that run routed worse, so the ports stay.
      - timing of u_host_egress beat_desc at SS after the clock tree stage, and extracted timing
-     - met after the clock tree stage's repair at commit d2a4ed6 (worst path of the top +5.1 ps, placement
-       parasitics); open until the top is extracted
+     - met on the extracted route of commit 7e84be3 (worst path of the top +3.6 ps at SS, run record Top
+       route closure)
    * - R21
      - The row path from the column-0 registers to the FIFO entries is up to 381 um, and the bypass to the
        beat register up to 520 um, not the 220 um assumed.
      - serious
      - none beyond repair; the placed top shows the bypass as its worst path
      - placed timing of ecte_top and the clock tree stage's repair
-     - placed -146.3 ps (u_spine_reduce.row_data to u_host_egress.beat_data, ideal clocks), met after
-       the clock tree stage's repair (+5.1 ps) at commit d2a4ed6; open until the top is extracted
+     - placed -114.5 ps (u_spine_reduce.row_data to u_host_egress.beat_data, ideal clocks) at commit
+       80962b0, met after the clock tree stage's repair (+9.6 ps) and on the extracted route of commit
+       7e84be3 (+3.6 ps), run record Top route closure
    * - R22
      - The FIFO tiles go up the head in order of the row bit modulo 512 while the output bits go up the
        edge in index order, so a beat bit can lie up to 136 um above or below its tiles.
@@ -266,7 +270,7 @@ at hand, and R20 to R23 come from that reading.
      - minor
      - none needed; the pin order is as the floorplan script writes it
      - hold at FF after the clock tree stage's repair
-     - met, +10.0 ps at FF after repair at commit d2a4ed6
+     - met, +8.1 ps at FF on the extracted route of commit 7e84be3 (run record Top route closure)
 
 Two weaknesses found later by reasoning have no fix. They are stated in the Specification, section
 Known limitations.

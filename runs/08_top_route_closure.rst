@@ -128,3 +128,109 @@ The flat timing check is the first to see the core reset as one path. The top bo
 partitions' reset pins by a whole core period, and the partition bounds its own part from its pin to its
 synchronizers by another, so together they may take two; the route uses 599.6 ps to the far partition's
 pin and about 210 ps inside it.
+
+Repair on the extracted route
+-----------------------------
+
+Both misses come from the clock tree's growth on the routed wires, which the tree stage cannot see, so
+the routed database is repaired in its own stage: once detailed routing is clean, the route stage
+extracts the layout, repairs hold at both corners (8 ps margin), setup (5 ps margin) and the slew limits,
+routes and extracts each round again, and keeps a round only where it gains without new violations
+(``tools/routed_repair.tcl``, sourced by the route stage's hook). It took about 37 minutes and 30 rounds,
+23 of them kept (the route stage as a whole took 53 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's extraction)
+     - clean route (80962b0)
+     - after the repair (7e84be3)
+   * - setup at SS, WNS / TNS (ps)
+     - -6.1 / -62
+     - +3.6 / 0
+   * - hold at SS, WNS / TNS (ps)
+     - -20.8 / -298
+     - +8.4 / 0
+   * - hold at FF, WNS / TNS (ps)
+     - -50.9 / -27,386
+     - +8.1 / 0
+   * - nets over the slew limit at SS
+     - 15
+     - 0
+   * - router violations
+     - 0
+     - 0
+   * - cells, area (fill and decap left out)
+     - 221,056, 31,006.7 um²
+     - 234,294, 31,564.8 um²
+   * - hold buffers, share of cell area
+     - 5.40%
+     - 5.98%
+   * - SLVT share of cells
+     - 11.2%
+     - 11.7%
+
+CI's flow ends at the clean detailed route and leaves the repair out (``ROUTED_REPAIR = 0``), because
+it takes longer than the rest of the top's flow.
+
+The project's own checks on the repaired layout (snapshot of build/ecte_top/final.* of commit 7e84be3,
+``make insertion-delay-ecte_top level-skew-ecte_top skew-schedule-ecte_top flat-timing-ecte_top``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - insertion delay
+     - pass: core_clk 665.6 ps (+2.4%), cfg_clk 755.0 ps, rail receive clocks 395.1 to 395.4 ps, rail
+       transmit clocks 384.2 to 384.8 ps
+   * - cross-level skew
+     - pass: worst pair 109.1 ps of the 120 ps limit (top registers 646.0 to 735.3 ps, partition
+       registers 626.2 to 674.8 ps)
+   * - skew schedule
+     - fail: stripe buffer -81.0 to +68.1 ps and descriptor RAM -12.7 ps against -40 ps within 15 ps;
+       the coefficient banks' write clocks pass
+   * - flat timing, func and shift
+     - fail: the core reset into the partitions' reset synchronizers -118.0 ps at SS (func, 54
+       endpoints); hold -1.0 ps at FF in both modes (12 endpoints at u_host_ingress.beat_data, TNS
+       -6.5 ps); core_clk setup +4.2 ps
+
+The core reset's miss needs a split of the core period between the levels (for example 450 ps to the
+partition pins and the rest inside the partition), a change of the top's constraints that restarts the
+top's flow from synthesis; it was not made in this run.
+
+Sign-off checks of the routed top
+---------------------------------
+
+A whole sign-off run of the repaired layout was started and stopped in its DRC, which cuts the top's
+GDS into 351 windows; the first five took about five minutes each on three cores, so the check would
+need about ten hours. Those five windows reported 11,520 markers (V5.M6.AUX.2 7,194, V7.M8.AUX.2 1,099,
+M4.S.5 998, V4.M5.AUX.2 820), whose weight against a stock block's classes the check did not reach. A
+second run left out drc, bench, coverage and mutants (CI runs the last three) and was stopped after 98
+minutes, with these checks finished (``runs/signoff/ecte_top_routed_checks.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, structure, equivalence, placement, rtl, gate-level simulation, grid, LVS,
+       crossings
+     - pass
+   * - antenna
+     - not applicable, the kit has no antenna rules
+   * - macros, routing, power, ir, corners, parasitics, slack, clocks, electrical, sdc, constrained,
+       exceptions, levels, goals
+     - not finished
+
+The structure check first failed on the AXI4-Lite responses, which are always OKAY, and on the ignored
+address and protection bits; these are now allowed, with the interface's reasons, in the top's sign-off
+configuration. The project's own checks of hold buffers (5.98% of the cell area), SLVT share (12.49%
+of 219,402 cells) and the scan shift (26 chains, 35,201 shifts at 200 MHz) pass on the same layout.
+
+What was not run
+----------------
+
+The top's DRC, timing, power and IR checks of the sign-off command did not finish, so the top has no
+sign-off run and no row in runs/signoff.csv, and the IR shares of the two levels are not measured. The
+core reset's budget across the levels and the skew schedule of the stripe buffer are not fixed.

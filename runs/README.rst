@@ -274,6 +274,61 @@ and decap.
      - not run
      - 30,623
      - Top head floorplan
+   * - top, one tie per mask, M8 spacing, held clock branches, no rows in the pin channels
+     - 951f77b with changes (first try)
+     - ecte_top
+     - global route, stopped
+     - +9.7 after the tree, -180.5 on global routes
+     - -33,782 on global routes
+     - -66.1 after the tree
+     - 20,870
+     - not run
+     - 30,817
+     - Top route closure
+   * - same, tie nets kept from repair
+     - 951f77b with changes
+     - ecte_top
+     - detailed route, stopped
+     - +9.5 after the tree, -131.5 on global routes
+     - -8,452 on global routes
+     - +10.0 after the tree, -34.3 on global routes
+     - 9,512
+     - 9,557 when stopped
+     - 30,955
+     - Top route closure
+   * - top, ties, M8 spacing, clock branches
+     - 951f77b
+     - ecte_top
+     - detailed route, not closed
+     - +0.4 after the tree, -145.7 on global routes
+     - -70,756 on global routes
+     - +4.4 after the tree, -84.8 on global routes
+     - 3,044
+     - 192
+     - 30,239
+     - Top route closure
+   * - top head 133 um
+     - 80962b0
+     - ecte_top
+     - GDS
+     - -6.1 extracted
+     - -62
+     - -50.9 extracted
+     - 1,880
+     - 0
+     - 31,007
+     - Top route closure
+   * - top, repair on the extracted route
+     - 7e84be3
+     - ecte_top
+     - GDS
+     - +3.6 extracted
+     - 0
+     - +8.1 extracted
+     - 1,880
+     - 0
+     - 31,565
+     - Top route closure
 
 The layout pictures in ``pictures/`` are made by the flow's picture rule
 (``make runs/pictures/LEVEL_STAGE.png``) from the DEF of that stage; they are generated files.
