@@ -195,6 +195,11 @@ The project's own checks on the repaired layout (snapshot of build/ecte_top/fina
        endpoints); hold -1.0 ps at FF in both modes (12 endpoints at u_host_ingress.beat_data, TNS
        -6.5 ps); core_clk setup +4.2 ps
 
+The skew schedule check of the top first counted the partitions' 64 fragment-buffer read clocks into
+the top's group of 26 and took the partitions' registers into the mean; it now holds the top's schedule
+against the top's own SRAMs and registers, and the partitions' SRAMs stay with the partition's own
+schedule check. The figures above are from the check so mended, which still fails.
+
 The core reset's miss needs a split of the core period between the levels (for example 450 ps to the
 partition pins and the rest inside the partition), a change of the top's constraints that restarts the
 top's flow from synthesis; it was not made in this run.
