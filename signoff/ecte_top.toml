@@ -90,62 +90,62 @@ reason = "asynchronous reset, asserted at once and released through a three-stag
 workload = "test=workload"
 # bumps of the integration notes, written by flow/scripts/bump_sources.py
 sources.VDD = [
-  ["M9", 20.0, 20.0], ["M9", 20.0, 60.0], ["M9", 20.0, 100.0], ["M9", 20.0, 140.0],
-  ["M9", 20.0, 180.0], ["M9", 20.0, 220.0], ["M9", 20.0, 260.0], ["M9", 25.0, 20.0],
-  ["M9", 25.0, 60.0], ["M9", 25.0, 100.0], ["M9", 25.0, 140.0], ["M9", 25.0, 180.0],
-  ["M9", 25.0, 220.0], ["M9", 25.0, 260.0], ["M9", 100.0, 20.0], ["M9", 100.0, 60.0],
-  ["M9", 100.0, 100.0], ["M9", 100.0, 140.0], ["M9", 100.0, 180.0], ["M9", 100.0, 220.0],
-  ["M9", 100.0, 260.0], ["M9", 105.0, 20.0], ["M9", 105.0, 60.0], ["M9", 105.0, 100.0],
-  ["M9", 105.0, 140.0], ["M9", 105.0, 180.0], ["M9", 105.0, 220.0], ["M9", 105.0, 260.0],
-  ["M9", 180.0, 20.0], ["M9", 180.0, 60.0], ["M9", 180.0, 100.0], ["M9", 180.0, 140.0],
-  ["M9", 180.0, 180.0], ["M9", 180.0, 220.0], ["M9", 180.0, 260.0], ["M9", 185.0, 20.0],
-  ["M9", 185.0, 60.0], ["M9", 185.0, 100.0], ["M9", 185.0, 140.0], ["M9", 185.0, 180.0],
-  ["M9", 185.0, 220.0], ["M9", 185.0, 260.0], ["M9", 260.0, 20.0], ["M9", 260.0, 60.0],
-  ["M9", 260.0, 100.0], ["M9", 260.0, 140.0], ["M9", 260.0, 180.0], ["M9", 260.0, 220.0],
-  ["M9", 260.0, 260.0], ["M9", 265.0, 20.0], ["M9", 265.0, 60.0], ["M9", 265.0, 100.0],
-  ["M9", 265.0, 140.0], ["M9", 265.0, 180.0], ["M9", 265.0, 220.0], ["M9", 265.0, 260.0],
-  ["M9", 340.0, 20.0], ["M9", 340.0, 60.0], ["M9", 340.0, 100.0], ["M9", 340.0, 140.0],
-  ["M9", 340.0, 180.0], ["M9", 340.0, 220.0], ["M9", 340.0, 260.0], ["M9", 345.0, 20.0],
-  ["M9", 345.0, 60.0], ["M9", 345.0, 100.0], ["M9", 345.0, 140.0], ["M9", 345.0, 180.0],
-  ["M9", 345.0, 220.0], ["M9", 345.0, 260.0], ["M9", 420.0, 20.0], ["M9", 420.0, 60.0],
-  ["M9", 420.0, 100.0], ["M9", 420.0, 140.0], ["M9", 420.0, 180.0], ["M9", 420.0, 220.0],
-  ["M9", 420.0, 260.0], ["M9", 425.0, 20.0], ["M9", 425.0, 60.0], ["M9", 425.0, 100.0],
-  ["M9", 425.0, 140.0], ["M9", 425.0, 180.0], ["M9", 425.0, 220.0], ["M9", 425.0, 260.0],
-  ["M9", 500.0, 20.0], ["M9", 500.0, 60.0], ["M9", 500.0, 100.0], ["M9", 500.0, 140.0],
-  ["M9", 500.0, 180.0], ["M9", 500.0, 220.0], ["M9", 500.0, 260.0], ["M9", 505.0, 20.0],
-  ["M9", 505.0, 60.0], ["M9", 505.0, 100.0], ["M9", 505.0, 140.0], ["M9", 505.0, 180.0],
-  ["M9", 505.0, 220.0], ["M9", 505.0, 260.0], ["M9", 580.0, 20.0], ["M9", 580.0, 60.0],
-  ["M9", 580.0, 100.0], ["M9", 580.0, 140.0], ["M9", 580.0, 180.0], ["M9", 580.0, 220.0],
-  ["M9", 580.0, 260.0], ["M9", 585.0, 20.0], ["M9", 585.0, 60.0], ["M9", 585.0, 100.0],
-  ["M9", 585.0, 140.0], ["M9", 585.0, 180.0], ["M9", 585.0, 220.0], ["M9", 585.0, 260.0],
+  ["M9", 59.0, 20.0], ["M9", 59.0, 60.0], ["M9", 59.0, 100.0], ["M9", 59.0, 140.0],
+  ["M9", 59.0, 180.0], ["M9", 59.0, 220.0], ["M9", 59.0, 260.0], ["M9", 64.0, 20.0],
+  ["M9", 64.0, 60.0], ["M9", 64.0, 100.0], ["M9", 64.0, 140.0], ["M9", 64.0, 180.0],
+  ["M9", 64.0, 220.0], ["M9", 64.0, 260.0], ["M9", 139.0, 20.0], ["M9", 139.0, 60.0],
+  ["M9", 139.0, 100.0], ["M9", 139.0, 140.0], ["M9", 139.0, 180.0], ["M9", 139.0, 220.0],
+  ["M9", 139.0, 260.0], ["M9", 144.0, 20.0], ["M9", 144.0, 60.0], ["M9", 144.0, 100.0],
+  ["M9", 144.0, 140.0], ["M9", 144.0, 180.0], ["M9", 144.0, 220.0], ["M9", 144.0, 260.0],
+  ["M9", 219.0, 20.0], ["M9", 219.0, 60.0], ["M9", 219.0, 100.0], ["M9", 219.0, 140.0],
+  ["M9", 219.0, 180.0], ["M9", 219.0, 220.0], ["M9", 219.0, 260.0], ["M9", 224.0, 20.0],
+  ["M9", 224.0, 60.0], ["M9", 224.0, 100.0], ["M9", 224.0, 140.0], ["M9", 224.0, 180.0],
+  ["M9", 224.0, 220.0], ["M9", 224.0, 260.0], ["M9", 299.0, 20.0], ["M9", 299.0, 60.0],
+  ["M9", 299.0, 100.0], ["M9", 299.0, 140.0], ["M9", 299.0, 180.0], ["M9", 299.0, 220.0],
+  ["M9", 299.0, 260.0], ["M9", 304.0, 20.0], ["M9", 304.0, 60.0], ["M9", 304.0, 100.0],
+  ["M9", 304.0, 140.0], ["M9", 304.0, 180.0], ["M9", 304.0, 220.0], ["M9", 304.0, 260.0],
+  ["M9", 379.0, 20.0], ["M9", 379.0, 60.0], ["M9", 379.0, 100.0], ["M9", 379.0, 140.0],
+  ["M9", 379.0, 180.0], ["M9", 379.0, 220.0], ["M9", 379.0, 260.0], ["M9", 384.0, 20.0],
+  ["M9", 384.0, 60.0], ["M9", 384.0, 100.0], ["M9", 384.0, 140.0], ["M9", 384.0, 180.0],
+  ["M9", 384.0, 220.0], ["M9", 384.0, 260.0], ["M9", 459.0, 20.0], ["M9", 459.0, 60.0],
+  ["M9", 459.0, 100.0], ["M9", 459.0, 140.0], ["M9", 459.0, 180.0], ["M9", 459.0, 220.0],
+  ["M9", 459.0, 260.0], ["M9", 464.0, 20.0], ["M9", 464.0, 60.0], ["M9", 464.0, 100.0],
+  ["M9", 464.0, 140.0], ["M9", 464.0, 180.0], ["M9", 464.0, 220.0], ["M9", 464.0, 260.0],
+  ["M9", 539.0, 20.0], ["M9", 539.0, 60.0], ["M9", 539.0, 100.0], ["M9", 539.0, 140.0],
+  ["M9", 539.0, 180.0], ["M9", 539.0, 220.0], ["M9", 539.0, 260.0], ["M9", 544.0, 20.0],
+  ["M9", 544.0, 60.0], ["M9", 544.0, 100.0], ["M9", 544.0, 140.0], ["M9", 544.0, 180.0],
+  ["M9", 544.0, 220.0], ["M9", 544.0, 260.0], ["M9", 619.0, 20.0], ["M9", 619.0, 60.0],
+  ["M9", 619.0, 100.0], ["M9", 619.0, 140.0], ["M9", 619.0, 180.0], ["M9", 619.0, 220.0],
+  ["M9", 619.0, 260.0], ["M9", 624.0, 20.0], ["M9", 624.0, 60.0], ["M9", 624.0, 100.0],
+  ["M9", 624.0, 140.0], ["M9", 624.0, 180.0], ["M9", 624.0, 220.0], ["M9", 624.0, 260.0],
 ]
 sources.VSS = [
-  ["M9", 60.0, 20.0], ["M9", 60.0, 60.0], ["M9", 60.0, 100.0], ["M9", 60.0, 140.0],
-  ["M9", 60.0, 180.0], ["M9", 60.0, 220.0], ["M9", 60.0, 260.0], ["M9", 65.0, 20.0],
-  ["M9", 65.0, 60.0], ["M9", 65.0, 100.0], ["M9", 65.0, 140.0], ["M9", 65.0, 180.0],
-  ["M9", 65.0, 220.0], ["M9", 65.0, 260.0], ["M9", 140.0, 20.0], ["M9", 140.0, 60.0],
-  ["M9", 140.0, 100.0], ["M9", 140.0, 140.0], ["M9", 140.0, 180.0], ["M9", 140.0, 220.0],
-  ["M9", 140.0, 260.0], ["M9", 145.0, 20.0], ["M9", 145.0, 60.0], ["M9", 145.0, 100.0],
-  ["M9", 145.0, 140.0], ["M9", 145.0, 180.0], ["M9", 145.0, 220.0], ["M9", 145.0, 260.0],
-  ["M9", 220.0, 20.0], ["M9", 220.0, 60.0], ["M9", 220.0, 100.0], ["M9", 220.0, 140.0],
-  ["M9", 220.0, 180.0], ["M9", 220.0, 220.0], ["M9", 220.0, 260.0], ["M9", 225.0, 20.0],
-  ["M9", 225.0, 60.0], ["M9", 225.0, 100.0], ["M9", 225.0, 140.0], ["M9", 225.0, 180.0],
-  ["M9", 225.0, 220.0], ["M9", 225.0, 260.0], ["M9", 300.0, 20.0], ["M9", 300.0, 60.0],
-  ["M9", 300.0, 100.0], ["M9", 300.0, 140.0], ["M9", 300.0, 180.0], ["M9", 300.0, 220.0],
-  ["M9", 300.0, 260.0], ["M9", 305.0, 20.0], ["M9", 305.0, 60.0], ["M9", 305.0, 100.0],
-  ["M9", 305.0, 140.0], ["M9", 305.0, 180.0], ["M9", 305.0, 220.0], ["M9", 305.0, 260.0],
-  ["M9", 380.0, 20.0], ["M9", 380.0, 60.0], ["M9", 380.0, 100.0], ["M9", 380.0, 140.0],
-  ["M9", 380.0, 180.0], ["M9", 380.0, 220.0], ["M9", 380.0, 260.0], ["M9", 385.0, 20.0],
-  ["M9", 385.0, 60.0], ["M9", 385.0, 100.0], ["M9", 385.0, 140.0], ["M9", 385.0, 180.0],
-  ["M9", 385.0, 220.0], ["M9", 385.0, 260.0], ["M9", 460.0, 20.0], ["M9", 460.0, 60.0],
-  ["M9", 460.0, 100.0], ["M9", 460.0, 140.0], ["M9", 460.0, 180.0], ["M9", 460.0, 220.0],
-  ["M9", 460.0, 260.0], ["M9", 465.0, 20.0], ["M9", 465.0, 60.0], ["M9", 465.0, 100.0],
-  ["M9", 465.0, 140.0], ["M9", 465.0, 180.0], ["M9", 465.0, 220.0], ["M9", 465.0, 260.0],
-  ["M9", 540.0, 20.0], ["M9", 540.0, 60.0], ["M9", 540.0, 100.0], ["M9", 540.0, 140.0],
-  ["M9", 540.0, 180.0], ["M9", 540.0, 220.0], ["M9", 540.0, 260.0], ["M9", 545.0, 20.0],
-  ["M9", 545.0, 60.0], ["M9", 545.0, 100.0], ["M9", 545.0, 140.0], ["M9", 545.0, 180.0],
-  ["M9", 545.0, 220.0], ["M9", 545.0, 260.0], ["M9", 620.0, 20.0], ["M9", 620.0, 60.0],
-  ["M9", 620.0, 100.0], ["M9", 620.0, 140.0], ["M9", 620.0, 180.0], ["M9", 620.0, 220.0],
-  ["M9", 620.0, 260.0], ["M9", 625.0, 20.0], ["M9", 625.0, 60.0], ["M9", 625.0, 100.0],
-  ["M9", 625.0, 140.0], ["M9", 625.0, 180.0], ["M9", 625.0, 220.0], ["M9", 625.0, 260.0],
+  ["M9", 19.0, 20.0], ["M9", 19.0, 60.0], ["M9", 19.0, 100.0], ["M9", 19.0, 140.0],
+  ["M9", 19.0, 180.0], ["M9", 19.0, 220.0], ["M9", 19.0, 260.0], ["M9", 24.0, 20.0],
+  ["M9", 24.0, 60.0], ["M9", 24.0, 100.0], ["M9", 24.0, 140.0], ["M9", 24.0, 180.0],
+  ["M9", 24.0, 220.0], ["M9", 24.0, 260.0], ["M9", 99.0, 20.0], ["M9", 99.0, 60.0],
+  ["M9", 99.0, 100.0], ["M9", 99.0, 140.0], ["M9", 99.0, 180.0], ["M9", 99.0, 220.0],
+  ["M9", 99.0, 260.0], ["M9", 104.0, 20.0], ["M9", 104.0, 60.0], ["M9", 104.0, 100.0],
+  ["M9", 104.0, 140.0], ["M9", 104.0, 180.0], ["M9", 104.0, 220.0], ["M9", 104.0, 260.0],
+  ["M9", 179.0, 20.0], ["M9", 179.0, 60.0], ["M9", 179.0, 100.0], ["M9", 179.0, 140.0],
+  ["M9", 179.0, 180.0], ["M9", 179.0, 220.0], ["M9", 179.0, 260.0], ["M9", 184.0, 20.0],
+  ["M9", 184.0, 60.0], ["M9", 184.0, 100.0], ["M9", 184.0, 140.0], ["M9", 184.0, 180.0],
+  ["M9", 184.0, 220.0], ["M9", 184.0, 260.0], ["M9", 259.0, 20.0], ["M9", 259.0, 60.0],
+  ["M9", 259.0, 100.0], ["M9", 259.0, 140.0], ["M9", 259.0, 180.0], ["M9", 259.0, 220.0],
+  ["M9", 259.0, 260.0], ["M9", 264.0, 20.0], ["M9", 264.0, 60.0], ["M9", 264.0, 100.0],
+  ["M9", 264.0, 140.0], ["M9", 264.0, 180.0], ["M9", 264.0, 220.0], ["M9", 264.0, 260.0],
+  ["M9", 339.0, 20.0], ["M9", 339.0, 60.0], ["M9", 339.0, 100.0], ["M9", 339.0, 140.0],
+  ["M9", 339.0, 180.0], ["M9", 339.0, 220.0], ["M9", 339.0, 260.0], ["M9", 344.0, 20.0],
+  ["M9", 344.0, 60.0], ["M9", 344.0, 100.0], ["M9", 344.0, 140.0], ["M9", 344.0, 180.0],
+  ["M9", 344.0, 220.0], ["M9", 344.0, 260.0], ["M9", 419.0, 20.0], ["M9", 419.0, 60.0],
+  ["M9", 419.0, 100.0], ["M9", 419.0, 140.0], ["M9", 419.0, 180.0], ["M9", 419.0, 220.0],
+  ["M9", 419.0, 260.0], ["M9", 424.0, 20.0], ["M9", 424.0, 60.0], ["M9", 424.0, 100.0],
+  ["M9", 424.0, 140.0], ["M9", 424.0, 180.0], ["M9", 424.0, 220.0], ["M9", 424.0, 260.0],
+  ["M9", 499.0, 20.0], ["M9", 499.0, 60.0], ["M9", 499.0, 100.0], ["M9", 499.0, 140.0],
+  ["M9", 499.0, 180.0], ["M9", 499.0, 220.0], ["M9", 499.0, 260.0], ["M9", 504.0, 20.0],
+  ["M9", 504.0, 60.0], ["M9", 504.0, 100.0], ["M9", 504.0, 140.0], ["M9", 504.0, 180.0],
+  ["M9", 504.0, 220.0], ["M9", 504.0, 260.0], ["M9", 579.0, 20.0], ["M9", 579.0, 60.0],
+  ["M9", 579.0, 100.0], ["M9", 579.0, 140.0], ["M9", 579.0, 180.0], ["M9", 579.0, 220.0],
+  ["M9", 579.0, 260.0], ["M9", 584.0, 20.0], ["M9", 584.0, 60.0], ["M9", 584.0, 100.0],
+  ["M9", 584.0, 140.0], ["M9", 584.0, 180.0], ["M9", 584.0, 220.0], ["M9", 584.0, 260.0],
 ]
