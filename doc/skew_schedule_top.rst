@@ -71,8 +71,13 @@ tree stage their branches stood -59.7 to -14.9 ps from the mean with placement p
 extracted route they spread over -81.0 to +68.1 ps, because the taps that they hang from are long
 nets of the register tree whose routed delay differs from the estimate by tens of picoseconds, so the
 routed trees do not meet the schedule within 15 ps. The hold at the SRAM pins is met on the extracted
-route with repair buffers instead. Tuning the branches on the extracted route, or a trunk of their own
-as the coefficient write clocks have, is the next step.
+route with repair buffers instead. On global routes the branches already lie where the routed wires
+keep them (within about 5 ps), so timing them again there was tried: late branches moved to earlier taps
+of the register tree, early ones got delay buffers. The routed clock pins then came within 25 ps of the
+lead (-64.5 to -27.5 ps), but hold on the clean route fell from -21 to -91 ps at SS and its repair took
+7.0% to 7.7% of the top's cell area, against the 7% limit (run record Top sign-off run). The layout keeps
+the tree described above; trunks of their own for the far groups, as the coefficient write clocks have,
+are the next step.
 
 Partition clock pins
 --------------------

@@ -329,6 +329,61 @@ and decap.
      - 0
      - 31,565
      - Top route closure
+   * - top, whole sign-off run
+     - 9d33d79
+     - ecte_top
+     - sign-off
+     - -0.6 (command's extraction); rail outputs -270.8
+     - -0.6
+     - rail inputs -231.3; all else met
+     - n/a
+     - none beyond stock rules
+     - 31,565
+     - Top sign-off run
+   * - reset budget split
+     - 7abf7c3
+     - ecte_top
+     - detailed routing
+     - -38.4 after the tree
+     - -869
+     - +2.0 after the tree
+     - 9,074
+     - 34 router violations
+     - 30,308
+     - Top sign-off run
+   * - reset split with reset trunks
+     - c40c0a2
+     - ecte_top
+     - detailed routing
+     - -162.0 after the tree
+     - -13,715
+     - +5.0 after the tree
+     - 2,640
+     - 41 router violations
+     - 30,968
+     - Top sign-off run
+   * - SRAM branches retimed on global routes
+     - 89b2ad7
+     - ecte_top
+     - GDS
+     - +5.9 extracted
+     - 0
+     - +8.1 extracted
+     - 1,620
+     - 0
+     - 31,817
+     - Top sign-off run
+   * - retimed, repeater beside the tap
+     - dc0e821
+     - ecte_top
+     - GDS
+     - +5.5 extracted
+     - 0
+     - +8.1 extracted
+     - 1,651
+     - 0
+     - 31,712
+     - Top sign-off run
 
 The layout pictures in ``pictures/`` are made by the flow's picture rule
 (``make runs/pictures/LEVEL_STAGE.png``) from the DEF of that stage; they are generated files.
