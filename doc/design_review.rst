@@ -125,8 +125,8 @@ covers them.
        instance list
      - partition done: IR 0.70% (4.89 mV) in the whole sign-off run of commit c52ba34, with every SRAM at
        its specified power; on the routed top of commit 9d33d79 the sign-off command's power check passes,
-       and its IR check could not place the feed points, which missed the grid's M9 straps and now follow
-       them (run record Top sign-off run); the top's drop is not measured yet
+       and on feed points that follow the grid's M9 straps its IR check reads VDD 4.32% (30.3 mV), over
+       the limit, worst in the stripe buffer's pin channels (run record Top sign-off run)
    * - R11
      - A partition's core-domain logic lies in the band without M6 and was fed from M5 only: 3 to 5
        mW over 125 x 31 um drop 4.6 to 7.7 mV, above the partition's share.

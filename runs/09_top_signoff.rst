@@ -59,7 +59,12 @@ it stands in, and the rows are marked 'tool:'.
 The IR check's feed points were written for VDD on the even bump columns, 0 and 5 um right of each
 column, but the grid draws VSS on the even columns and centres its two M9 straps 1 um left and 4 um
 right of the column. The feed points now follow the grid, and the integration notes say so (section
-Power); ``signoff run --only ir`` on the same layout was started again.
+Power). ``signoff run --only ir`` on the same layout then read VDD at 30.3 mV worst, 4.32% of 0.7 V
+against the 2% limit and the top's 1.2% share, 7.06 mV on average, with 136 mW in all. The worst cells
+stand at (90.8, 33.8) um and (90.5, 67.8) um, in the stripe buffer's pin channel between two SRAM
+columns, where the SRAM clock branch buffers stand too. How the grid feeds that channel was not traced
+in this run. VSS had not been reported when the run was stopped. Tracing the channel's straps and
+feeding it better is the next step.
 
 Core reset budget split
 -----------------------
