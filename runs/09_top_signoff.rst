@@ -113,7 +113,7 @@ strip above and below those partitions, where global routing then overflowed (12
 um). Trunks from one buffer at the port, with a BUFx12 every 100 um and held from repair, kept the
 repair from rebuilding the design, but on the flow's placement estimate of signal wires a 100 um step
 takes about 79 ps, so the trunk to u_rail7 took 631.7 ps, stayed the worst path, and the repair ended
-at -162.0 ps on it; the top's own coefficient write reset synchronizer, at the east end, was 151.1 ps
+at -162.0 ps on it; before that repair the top's own coefficient write reset synchronizer, at the east end, was 151.1 ps
 over its period as well. The routes of both end with violations, most of them at the stripe buffer's pin edges
 (x = 88.8 and 110.5 um), so neither has an extracted route. The constraints stay as they were. The
 split needs a reset tree that meets 470 ps on the estimate (shorter steps and stronger repeaters on the
