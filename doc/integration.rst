@@ -155,11 +155,12 @@ and IR use 0.7 V (TT). The supply pins of ecte_top are its M9 straps.
 
 The feed points assume bumps on a 40 um pitch. Bump columns stand at x = 20 + 40c um (c = 0 to 15)
 and bump rows at y = 20 + 40k um (k = 0 to 6) from the die's lower left corner. Even columns are VSS
-and odd columns VDD, as the top's grid draws them. Two of the top's M9 straps, 2 um wide, run under
-each bump column, centred 1 um left and 4 um right of it, so every bump pad of 16 um covers two straps
-of its net, and the feed points lie on the straps' centre lines. On the die of 649.2 x 269.6 um this gives 56 bumps and
-112 feed points per supply, with the bumps of a supply 80 um apart across and 40 um apart along the
-straps. The IR check of ecte_top feeds each supply at these
+and odd columns VDD, as the top's grid draws them. Three of the top's M9 straps, 2 um wide, run under
+each bump column, centred 6 um and 1 um left and 4 um right of it, so every bump pad of 16 um covers
+three straps of its net, and the feed points lie on the straps' centre lines. On the die of 649.2 x
+269.6 um this gives 56 bumps and 168 feed points per supply, with the bumps of a supply 80 um apart
+across and 40 um apart along the straps. Below M9 the top's M8 straps, 2 um wide at a 6 um pitch,
+carry the current across to the head's SRAMs and row FIFO. The IR check of ecte_top feeds each supply at these
 points.
 
 The static IR drop limit is 2% of 0.7 V, 14 mV, per supply. Of this, 1.2% (8.4 mV) is the top's share

@@ -90,61 +90,89 @@ reason = "asynchronous reset, asserted at once and released through a three-stag
 workload = "test=workload"
 # bumps of the integration notes, written by flow/scripts/bump_sources.py
 sources.VDD = [
-  ["M9", 59.0, 20.0], ["M9", 59.0, 60.0], ["M9", 59.0, 100.0], ["M9", 59.0, 140.0],
-  ["M9", 59.0, 180.0], ["M9", 59.0, 220.0], ["M9", 59.0, 260.0], ["M9", 64.0, 20.0],
-  ["M9", 64.0, 60.0], ["M9", 64.0, 100.0], ["M9", 64.0, 140.0], ["M9", 64.0, 180.0],
-  ["M9", 64.0, 220.0], ["M9", 64.0, 260.0], ["M9", 139.0, 20.0], ["M9", 139.0, 60.0],
-  ["M9", 139.0, 100.0], ["M9", 139.0, 140.0], ["M9", 139.0, 180.0], ["M9", 139.0, 220.0],
-  ["M9", 139.0, 260.0], ["M9", 144.0, 20.0], ["M9", 144.0, 60.0], ["M9", 144.0, 100.0],
-  ["M9", 144.0, 140.0], ["M9", 144.0, 180.0], ["M9", 144.0, 220.0], ["M9", 144.0, 260.0],
-  ["M9", 219.0, 20.0], ["M9", 219.0, 60.0], ["M9", 219.0, 100.0], ["M9", 219.0, 140.0],
-  ["M9", 219.0, 180.0], ["M9", 219.0, 220.0], ["M9", 219.0, 260.0], ["M9", 224.0, 20.0],
-  ["M9", 224.0, 60.0], ["M9", 224.0, 100.0], ["M9", 224.0, 140.0], ["M9", 224.0, 180.0],
-  ["M9", 224.0, 220.0], ["M9", 224.0, 260.0], ["M9", 299.0, 20.0], ["M9", 299.0, 60.0],
+  ["M9", 54.0, 20.0], ["M9", 54.0, 60.0], ["M9", 54.0, 100.0], ["M9", 54.0, 140.0],
+  ["M9", 54.0, 180.0], ["M9", 54.0, 220.0], ["M9", 54.0, 260.0], ["M9", 59.0, 20.0],
+  ["M9", 59.0, 60.0], ["M9", 59.0, 100.0], ["M9", 59.0, 140.0], ["M9", 59.0, 180.0],
+  ["M9", 59.0, 220.0], ["M9", 59.0, 260.0], ["M9", 64.0, 20.0], ["M9", 64.0, 60.0],
+  ["M9", 64.0, 100.0], ["M9", 64.0, 140.0], ["M9", 64.0, 180.0], ["M9", 64.0, 220.0],
+  ["M9", 64.0, 260.0], ["M9", 134.0, 20.0], ["M9", 134.0, 60.0], ["M9", 134.0, 100.0],
+  ["M9", 134.0, 140.0], ["M9", 134.0, 180.0], ["M9", 134.0, 220.0], ["M9", 134.0, 260.0],
+  ["M9", 139.0, 20.0], ["M9", 139.0, 60.0], ["M9", 139.0, 100.0], ["M9", 139.0, 140.0],
+  ["M9", 139.0, 180.0], ["M9", 139.0, 220.0], ["M9", 139.0, 260.0], ["M9", 144.0, 20.0],
+  ["M9", 144.0, 60.0], ["M9", 144.0, 100.0], ["M9", 144.0, 140.0], ["M9", 144.0, 180.0],
+  ["M9", 144.0, 220.0], ["M9", 144.0, 260.0], ["M9", 214.0, 20.0], ["M9", 214.0, 60.0],
+  ["M9", 214.0, 100.0], ["M9", 214.0, 140.0], ["M9", 214.0, 180.0], ["M9", 214.0, 220.0],
+  ["M9", 214.0, 260.0], ["M9", 219.0, 20.0], ["M9", 219.0, 60.0], ["M9", 219.0, 100.0],
+  ["M9", 219.0, 140.0], ["M9", 219.0, 180.0], ["M9", 219.0, 220.0], ["M9", 219.0, 260.0],
+  ["M9", 224.0, 20.0], ["M9", 224.0, 60.0], ["M9", 224.0, 100.0], ["M9", 224.0, 140.0],
+  ["M9", 224.0, 180.0], ["M9", 224.0, 220.0], ["M9", 224.0, 260.0], ["M9", 294.0, 20.0],
+  ["M9", 294.0, 60.0], ["M9", 294.0, 100.0], ["M9", 294.0, 140.0], ["M9", 294.0, 180.0],
+  ["M9", 294.0, 220.0], ["M9", 294.0, 260.0], ["M9", 299.0, 20.0], ["M9", 299.0, 60.0],
   ["M9", 299.0, 100.0], ["M9", 299.0, 140.0], ["M9", 299.0, 180.0], ["M9", 299.0, 220.0],
   ["M9", 299.0, 260.0], ["M9", 304.0, 20.0], ["M9", 304.0, 60.0], ["M9", 304.0, 100.0],
   ["M9", 304.0, 140.0], ["M9", 304.0, 180.0], ["M9", 304.0, 220.0], ["M9", 304.0, 260.0],
-  ["M9", 379.0, 20.0], ["M9", 379.0, 60.0], ["M9", 379.0, 100.0], ["M9", 379.0, 140.0],
-  ["M9", 379.0, 180.0], ["M9", 379.0, 220.0], ["M9", 379.0, 260.0], ["M9", 384.0, 20.0],
-  ["M9", 384.0, 60.0], ["M9", 384.0, 100.0], ["M9", 384.0, 140.0], ["M9", 384.0, 180.0],
-  ["M9", 384.0, 220.0], ["M9", 384.0, 260.0], ["M9", 459.0, 20.0], ["M9", 459.0, 60.0],
-  ["M9", 459.0, 100.0], ["M9", 459.0, 140.0], ["M9", 459.0, 180.0], ["M9", 459.0, 220.0],
-  ["M9", 459.0, 260.0], ["M9", 464.0, 20.0], ["M9", 464.0, 60.0], ["M9", 464.0, 100.0],
-  ["M9", 464.0, 140.0], ["M9", 464.0, 180.0], ["M9", 464.0, 220.0], ["M9", 464.0, 260.0],
-  ["M9", 539.0, 20.0], ["M9", 539.0, 60.0], ["M9", 539.0, 100.0], ["M9", 539.0, 140.0],
-  ["M9", 539.0, 180.0], ["M9", 539.0, 220.0], ["M9", 539.0, 260.0], ["M9", 544.0, 20.0],
-  ["M9", 544.0, 60.0], ["M9", 544.0, 100.0], ["M9", 544.0, 140.0], ["M9", 544.0, 180.0],
-  ["M9", 544.0, 220.0], ["M9", 544.0, 260.0], ["M9", 619.0, 20.0], ["M9", 619.0, 60.0],
+  ["M9", 374.0, 20.0], ["M9", 374.0, 60.0], ["M9", 374.0, 100.0], ["M9", 374.0, 140.0],
+  ["M9", 374.0, 180.0], ["M9", 374.0, 220.0], ["M9", 374.0, 260.0], ["M9", 379.0, 20.0],
+  ["M9", 379.0, 60.0], ["M9", 379.0, 100.0], ["M9", 379.0, 140.0], ["M9", 379.0, 180.0],
+  ["M9", 379.0, 220.0], ["M9", 379.0, 260.0], ["M9", 384.0, 20.0], ["M9", 384.0, 60.0],
+  ["M9", 384.0, 100.0], ["M9", 384.0, 140.0], ["M9", 384.0, 180.0], ["M9", 384.0, 220.0],
+  ["M9", 384.0, 260.0], ["M9", 454.0, 20.0], ["M9", 454.0, 60.0], ["M9", 454.0, 100.0],
+  ["M9", 454.0, 140.0], ["M9", 454.0, 180.0], ["M9", 454.0, 220.0], ["M9", 454.0, 260.0],
+  ["M9", 459.0, 20.0], ["M9", 459.0, 60.0], ["M9", 459.0, 100.0], ["M9", 459.0, 140.0],
+  ["M9", 459.0, 180.0], ["M9", 459.0, 220.0], ["M9", 459.0, 260.0], ["M9", 464.0, 20.0],
+  ["M9", 464.0, 60.0], ["M9", 464.0, 100.0], ["M9", 464.0, 140.0], ["M9", 464.0, 180.0],
+  ["M9", 464.0, 220.0], ["M9", 464.0, 260.0], ["M9", 534.0, 20.0], ["M9", 534.0, 60.0],
+  ["M9", 534.0, 100.0], ["M9", 534.0, 140.0], ["M9", 534.0, 180.0], ["M9", 534.0, 220.0],
+  ["M9", 534.0, 260.0], ["M9", 539.0, 20.0], ["M9", 539.0, 60.0], ["M9", 539.0, 100.0],
+  ["M9", 539.0, 140.0], ["M9", 539.0, 180.0], ["M9", 539.0, 220.0], ["M9", 539.0, 260.0],
+  ["M9", 544.0, 20.0], ["M9", 544.0, 60.0], ["M9", 544.0, 100.0], ["M9", 544.0, 140.0],
+  ["M9", 544.0, 180.0], ["M9", 544.0, 220.0], ["M9", 544.0, 260.0], ["M9", 614.0, 20.0],
+  ["M9", 614.0, 60.0], ["M9", 614.0, 100.0], ["M9", 614.0, 140.0], ["M9", 614.0, 180.0],
+  ["M9", 614.0, 220.0], ["M9", 614.0, 260.0], ["M9", 619.0, 20.0], ["M9", 619.0, 60.0],
   ["M9", 619.0, 100.0], ["M9", 619.0, 140.0], ["M9", 619.0, 180.0], ["M9", 619.0, 220.0],
   ["M9", 619.0, 260.0], ["M9", 624.0, 20.0], ["M9", 624.0, 60.0], ["M9", 624.0, 100.0],
   ["M9", 624.0, 140.0], ["M9", 624.0, 180.0], ["M9", 624.0, 220.0], ["M9", 624.0, 260.0],
 ]
 sources.VSS = [
-  ["M9", 19.0, 20.0], ["M9", 19.0, 60.0], ["M9", 19.0, 100.0], ["M9", 19.0, 140.0],
-  ["M9", 19.0, 180.0], ["M9", 19.0, 220.0], ["M9", 19.0, 260.0], ["M9", 24.0, 20.0],
-  ["M9", 24.0, 60.0], ["M9", 24.0, 100.0], ["M9", 24.0, 140.0], ["M9", 24.0, 180.0],
-  ["M9", 24.0, 220.0], ["M9", 24.0, 260.0], ["M9", 99.0, 20.0], ["M9", 99.0, 60.0],
-  ["M9", 99.0, 100.0], ["M9", 99.0, 140.0], ["M9", 99.0, 180.0], ["M9", 99.0, 220.0],
-  ["M9", 99.0, 260.0], ["M9", 104.0, 20.0], ["M9", 104.0, 60.0], ["M9", 104.0, 100.0],
-  ["M9", 104.0, 140.0], ["M9", 104.0, 180.0], ["M9", 104.0, 220.0], ["M9", 104.0, 260.0],
-  ["M9", 179.0, 20.0], ["M9", 179.0, 60.0], ["M9", 179.0, 100.0], ["M9", 179.0, 140.0],
-  ["M9", 179.0, 180.0], ["M9", 179.0, 220.0], ["M9", 179.0, 260.0], ["M9", 184.0, 20.0],
-  ["M9", 184.0, 60.0], ["M9", 184.0, 100.0], ["M9", 184.0, 140.0], ["M9", 184.0, 180.0],
-  ["M9", 184.0, 220.0], ["M9", 184.0, 260.0], ["M9", 259.0, 20.0], ["M9", 259.0, 60.0],
+  ["M9", 14.0, 20.0], ["M9", 14.0, 60.0], ["M9", 14.0, 100.0], ["M9", 14.0, 140.0],
+  ["M9", 14.0, 180.0], ["M9", 14.0, 220.0], ["M9", 14.0, 260.0], ["M9", 19.0, 20.0],
+  ["M9", 19.0, 60.0], ["M9", 19.0, 100.0], ["M9", 19.0, 140.0], ["M9", 19.0, 180.0],
+  ["M9", 19.0, 220.0], ["M9", 19.0, 260.0], ["M9", 24.0, 20.0], ["M9", 24.0, 60.0],
+  ["M9", 24.0, 100.0], ["M9", 24.0, 140.0], ["M9", 24.0, 180.0], ["M9", 24.0, 220.0],
+  ["M9", 24.0, 260.0], ["M9", 94.0, 20.0], ["M9", 94.0, 60.0], ["M9", 94.0, 100.0],
+  ["M9", 94.0, 140.0], ["M9", 94.0, 180.0], ["M9", 94.0, 220.0], ["M9", 94.0, 260.0],
+  ["M9", 99.0, 20.0], ["M9", 99.0, 60.0], ["M9", 99.0, 100.0], ["M9", 99.0, 140.0],
+  ["M9", 99.0, 180.0], ["M9", 99.0, 220.0], ["M9", 99.0, 260.0], ["M9", 104.0, 20.0],
+  ["M9", 104.0, 60.0], ["M9", 104.0, 100.0], ["M9", 104.0, 140.0], ["M9", 104.0, 180.0],
+  ["M9", 104.0, 220.0], ["M9", 104.0, 260.0], ["M9", 174.0, 20.0], ["M9", 174.0, 60.0],
+  ["M9", 174.0, 100.0], ["M9", 174.0, 140.0], ["M9", 174.0, 180.0], ["M9", 174.0, 220.0],
+  ["M9", 174.0, 260.0], ["M9", 179.0, 20.0], ["M9", 179.0, 60.0], ["M9", 179.0, 100.0],
+  ["M9", 179.0, 140.0], ["M9", 179.0, 180.0], ["M9", 179.0, 220.0], ["M9", 179.0, 260.0],
+  ["M9", 184.0, 20.0], ["M9", 184.0, 60.0], ["M9", 184.0, 100.0], ["M9", 184.0, 140.0],
+  ["M9", 184.0, 180.0], ["M9", 184.0, 220.0], ["M9", 184.0, 260.0], ["M9", 254.0, 20.0],
+  ["M9", 254.0, 60.0], ["M9", 254.0, 100.0], ["M9", 254.0, 140.0], ["M9", 254.0, 180.0],
+  ["M9", 254.0, 220.0], ["M9", 254.0, 260.0], ["M9", 259.0, 20.0], ["M9", 259.0, 60.0],
   ["M9", 259.0, 100.0], ["M9", 259.0, 140.0], ["M9", 259.0, 180.0], ["M9", 259.0, 220.0],
   ["M9", 259.0, 260.0], ["M9", 264.0, 20.0], ["M9", 264.0, 60.0], ["M9", 264.0, 100.0],
   ["M9", 264.0, 140.0], ["M9", 264.0, 180.0], ["M9", 264.0, 220.0], ["M9", 264.0, 260.0],
-  ["M9", 339.0, 20.0], ["M9", 339.0, 60.0], ["M9", 339.0, 100.0], ["M9", 339.0, 140.0],
-  ["M9", 339.0, 180.0], ["M9", 339.0, 220.0], ["M9", 339.0, 260.0], ["M9", 344.0, 20.0],
-  ["M9", 344.0, 60.0], ["M9", 344.0, 100.0], ["M9", 344.0, 140.0], ["M9", 344.0, 180.0],
-  ["M9", 344.0, 220.0], ["M9", 344.0, 260.0], ["M9", 419.0, 20.0], ["M9", 419.0, 60.0],
-  ["M9", 419.0, 100.0], ["M9", 419.0, 140.0], ["M9", 419.0, 180.0], ["M9", 419.0, 220.0],
-  ["M9", 419.0, 260.0], ["M9", 424.0, 20.0], ["M9", 424.0, 60.0], ["M9", 424.0, 100.0],
-  ["M9", 424.0, 140.0], ["M9", 424.0, 180.0], ["M9", 424.0, 220.0], ["M9", 424.0, 260.0],
-  ["M9", 499.0, 20.0], ["M9", 499.0, 60.0], ["M9", 499.0, 100.0], ["M9", 499.0, 140.0],
-  ["M9", 499.0, 180.0], ["M9", 499.0, 220.0], ["M9", 499.0, 260.0], ["M9", 504.0, 20.0],
-  ["M9", 504.0, 60.0], ["M9", 504.0, 100.0], ["M9", 504.0, 140.0], ["M9", 504.0, 180.0],
-  ["M9", 504.0, 220.0], ["M9", 504.0, 260.0], ["M9", 579.0, 20.0], ["M9", 579.0, 60.0],
+  ["M9", 334.0, 20.0], ["M9", 334.0, 60.0], ["M9", 334.0, 100.0], ["M9", 334.0, 140.0],
+  ["M9", 334.0, 180.0], ["M9", 334.0, 220.0], ["M9", 334.0, 260.0], ["M9", 339.0, 20.0],
+  ["M9", 339.0, 60.0], ["M9", 339.0, 100.0], ["M9", 339.0, 140.0], ["M9", 339.0, 180.0],
+  ["M9", 339.0, 220.0], ["M9", 339.0, 260.0], ["M9", 344.0, 20.0], ["M9", 344.0, 60.0],
+  ["M9", 344.0, 100.0], ["M9", 344.0, 140.0], ["M9", 344.0, 180.0], ["M9", 344.0, 220.0],
+  ["M9", 344.0, 260.0], ["M9", 414.0, 20.0], ["M9", 414.0, 60.0], ["M9", 414.0, 100.0],
+  ["M9", 414.0, 140.0], ["M9", 414.0, 180.0], ["M9", 414.0, 220.0], ["M9", 414.0, 260.0],
+  ["M9", 419.0, 20.0], ["M9", 419.0, 60.0], ["M9", 419.0, 100.0], ["M9", 419.0, 140.0],
+  ["M9", 419.0, 180.0], ["M9", 419.0, 220.0], ["M9", 419.0, 260.0], ["M9", 424.0, 20.0],
+  ["M9", 424.0, 60.0], ["M9", 424.0, 100.0], ["M9", 424.0, 140.0], ["M9", 424.0, 180.0],
+  ["M9", 424.0, 220.0], ["M9", 424.0, 260.0], ["M9", 494.0, 20.0], ["M9", 494.0, 60.0],
+  ["M9", 494.0, 100.0], ["M9", 494.0, 140.0], ["M9", 494.0, 180.0], ["M9", 494.0, 220.0],
+  ["M9", 494.0, 260.0], ["M9", 499.0, 20.0], ["M9", 499.0, 60.0], ["M9", 499.0, 100.0],
+  ["M9", 499.0, 140.0], ["M9", 499.0, 180.0], ["M9", 499.0, 220.0], ["M9", 499.0, 260.0],
+  ["M9", 504.0, 20.0], ["M9", 504.0, 60.0], ["M9", 504.0, 100.0], ["M9", 504.0, 140.0],
+  ["M9", 504.0, 180.0], ["M9", 504.0, 220.0], ["M9", 504.0, 260.0], ["M9", 574.0, 20.0],
+  ["M9", 574.0, 60.0], ["M9", 574.0, 100.0], ["M9", 574.0, 140.0], ["M9", 574.0, 180.0],
+  ["M9", 574.0, 220.0], ["M9", 574.0, 260.0], ["M9", 579.0, 20.0], ["M9", 579.0, 60.0],
   ["M9", 579.0, 100.0], ["M9", 579.0, 140.0], ["M9", 579.0, 180.0], ["M9", 579.0, 220.0],
   ["M9", 579.0, 260.0], ["M9", 584.0, 20.0], ["M9", 584.0, 60.0], ["M9", 584.0, 100.0],
   ["M9", 584.0, 140.0], ["M9", 584.0, 180.0], ["M9", 584.0, 220.0], ["M9", 584.0, 260.0],
