@@ -20,6 +20,7 @@ module ecte_tb;
   localparam bit [11:0] COEF = 12'h800;
 
   localparam real RAIL_PERIOD_NS = 1.28;
+  localparam int RAIL_PERIOD_PS = 1280;
 
   // clocks
   real core_period_ns = 0.7092;
@@ -45,20 +46,50 @@ module ecte_tb;
   always @(posedge core_clk)
     core_edges++;
 
+  // rail clocks share the MAC period but not its phase
+  function automatic int rail_rise_ps(bit transmit, int rail);
+    return transmit ? 950 + 151 * rail : 890 + 137 * rail;
+  endfunction
+
+  // A rail clock falls at the instant at which another rail clock rises, the one nearest to half its
+  // period. No flop takes a falling rail edge, and every separate instant costs the simulator a full
+  // evaluation of the design.
+  function automatic int rail_high_ps(bit transmit, int rail);
+    int rise;
+    int high;
+    int best;
+    rise = rail_rise_ps(transmit, rail);
+    best = 0;
+    for (int other = 0; other < 2 * RAILS; other++)
+      if (other != (transmit ? RAILS + rail : rail)) begin
+        high = (rail_rise_ps(other >= RAILS, other % RAILS) - rise + 2 * RAIL_PERIOD_PS) % RAIL_PERIOD_PS;
+        if (best == 0 || (high - RAIL_PERIOD_PS / 2) ** 2 < (best - RAIL_PERIOD_PS / 2) ** 2)
+          best = high;
+      end
+    return best;
+  endfunction
+
   for (genvar r = 0; r < RAILS; r++) begin : g_clock
-    // rail clocks share the MAC period but not its phase
     initial begin
-      #(0.25 + 0.137 * r);
+      int high_ps;
+      high_ps = rail_high_ps(0, r);
+      #(rail_rise_ps(0, r) / 1000.0);
       forever begin
-        #(RAIL_PERIOD_NS / 2.0);
-        rail_rx_clk[r] = ~rail_rx_clk[r];
+        rail_rx_clk[r] = 1'b1;
+        #(high_ps / 1000.0);
+        rail_rx_clk[r] = 1'b0;
+        #((RAIL_PERIOD_PS - high_ps) / 1000.0);
       end
     end
     initial begin
-      #(0.31 + 0.151 * r);
+      int high_ps;
+      high_ps = rail_high_ps(1, r);
+      #(rail_rise_ps(1, r) / 1000.0);
       forever begin
-        #(RAIL_PERIOD_NS / 2.0);
-        rail_tx_clk[r] = ~rail_tx_clk[r];
+        rail_tx_clk[r] = 1'b1;
+        #(high_ps / 1000.0);
+        rail_tx_clk[r] = 1'b0;
+        #((RAIL_PERIOD_PS - high_ps) / 1000.0);
       end
     end
   end
@@ -444,6 +475,7 @@ module ecte_tb;
   int rx_seq = 0;
   bit [7:0] rx_epoch = 8'h31;
   bit [127:0] coefficients [PATTERNS];
+  bit counting = 0;
   string test_name;
 
   // waits
@@ -487,10 +519,11 @@ module ecte_tb;
     now_ps = $rtoi(now_ns * 1000.0 + 0.5);
     if (now_ps >= 200 && (now_ps - 200) % core_half_ps == 0)
       return 1;
+    // every falling rail edge meets a rising one
     for (int r = 0; r < RAILS; r++) begin
-      if (now_ps >= 250 + 137 * r && (now_ps - 250 - 137 * r) % 640 == 0)
+      if ((now_ps - rail_rise_ps(0, r) + 2 * RAIL_PERIOD_PS) % RAIL_PERIOD_PS == 0)
         return 1;
-      if (now_ps >= 310 + 151 * r && (now_ps - 310 - 151 * r) % 640 == 0)
+      if ((now_ps - rail_rise_ps(1, r) + 2 * RAIL_PERIOD_PS) % RAIL_PERIOD_PS == 0)
         return 1;
     end
     return 0;
@@ -642,8 +675,11 @@ module ecte_tb;
     expect_register(MSG_REBUILT, scoreboard.rebuilt_count, "MSG_REBUILT");
     expect_register(MSG_LOST, scoreboard.lost_count, "MSG_LOST");
     expect_range(FRAG_DISCARD, scoreboard.discard_min, scoreboard.discard_max, "FRAG_DISCARD");
-    expect_register(MSG_SENT, tx_reference.messages_accepted, "MSG_SENT");
-    expect_register(DMA_ERRORS, dma_errors_model, "DMA_ERRORS");
+    // the background count of the register run checks these two itself, at instants with no beat in flight
+    if (!counting) begin
+      expect_register(MSG_SENT, tx_reference.messages_accepted, "MSG_SENT");
+      expect_register(DMA_ERRORS, dma_errors_model, "DMA_ERRORS");
+    end
   endtask
 
   // a counter clears on a write of any data whatever its strobes, so the strobes can step through every value
@@ -688,12 +724,25 @@ module ecte_tb;
     end
     armed = 1'b1;
     measure_core_period();
-    if (load) begin
+    // bank 1 is read only after a switch, and the runs that switch load it themselves
+    if (load)
       load_bank(0, 0);
-      load_bank(1, 0);
-    end
     if (enable)
       configure();
+  endtask
+
+  // the transmit side needs no coefficients, so bank 0 is loaded while the first messages go out, and
+  // frames looped back wait at the receive ports until the receive enable
+  task automatic start_up_sending();
+    start_up(0, 0, 0);
+    tx_reference.epoch = tx_epoch_value;
+    write_ctrl(0);
+    fork
+      begin
+        load_bank(0, 0);
+        configure();
+      end
+    join_none
   endtask
 
   task automatic measure_core_period();
@@ -785,6 +834,21 @@ module ecte_tb;
         fail($sformatf("drain timed out: %0d outputs (%s) and %0d frames pending, %0d messages queued for dma_in",
                        scoreboard.pending(), scoreboard.describe_pending(), tx_reference.pending($realtime),
                        dma_in_queue.size()), $realtime);
+        return;
+      end
+    end
+    wait_core(40);
+  endtask
+
+  // the same for the receive side alone, while dma_in is busy elsewhere
+  task automatic wait_receive_drain(real limit_ns = 10000.0);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (!rx_idle() || scoreboard.pending() > 0) begin
+      wait_core(1);
+      if ($realtime > deadline) begin
+        fail($sformatf("receive drain timed out: %0d outputs (%s) pending", scoreboard.pending(),
+                       scoreboard.describe_pending()), $realtime);
         return;
       end
     end
@@ -1516,7 +1580,7 @@ module ecte_tb;
 
   task automatic test_tx_reset();
     tx_epoch_value = 8'h42;
-    start_up();
+    start_up_sending();
     loopback = 1;
     set_timeout(800);
     for (int i = 0; i < 8; i++)
@@ -1682,15 +1746,6 @@ module ecte_tb;
   endtask
 
   task automatic test_control();
-    ecte_message message;
-    ecte_message held;
-    ecte_message timed;
-    ecte_record record;
-    int pairs [$];
-    bit banks_done;
-    int lost_before;
-    int cycles;
-    real first_ns;
     tx_epoch_value = 8'h5a;
 
     phase("frames offered from time zero are not taken before the receive enable");
@@ -1706,42 +1761,12 @@ module ecte_tb;
     expect_register(COEF + 12'h410, 32'h0, "COEF word 0 of bank 1 pattern 1");
     check_counters();
     load_bank(0, 0);
-    load_bank(1, 0);
     wait_core(100);
     for (int r = 0; r < RAILS; r++)
       if (rx_starts[r] != 0)
         fail($sformatf("rail %0d took a frame before the receive enable", r), $realtime);
     configure();
     expect_register(CTRL, {16'h0, tx_epoch_value, 8'h01}, "CTRL");
-    wait_drain();
-
-    phase("the inactive bank rewritten under traffic, with a switch in between");
-    for (int u1 = 0; u1 < RAILS; u1++)
-      for (int u2 = u1 + 1; u2 < RAILS; u2++)
-        pairs.push_back(8 * u1 + u2);
-    banks_done = 0;
-    fork
-      begin
-        load_bank(1, 1);
-        load_bank(1, 0);
-        active_bank = 1;
-        write_ctrl(1);
-        wait_core(20);
-        load_bank(0, 1);
-        load_bank(0, 0);
-        active_bank = 0;
-        write_ctrl(1);
-        wait_core(20);
-        banks_done = 1;
-      end
-      begin
-        for (int k = 0; !banks_done; k++) begin
-          send_rx(next_rx_message(), pair_mask(pairs[k % 28] / 8, pairs[k % 28] % 8), 1);
-          while (rx_queue[0].size() + rx_queue[6].size() > 2 && !banks_done)
-            wait_core(1);
-        end
-      end
-    join
     wait_drain();
 
     phase("transmit disable under traffic, checked through the loopback");
@@ -1785,8 +1810,47 @@ module ecte_tb;
     check_counters();
     clear_counters();
     check_counters();
+  endtask
 
-    phase("timeout zero never expires, and a new TIMEOUT applies from the next allocation on");
+  // each bank in turn goes over garbage and back while it is inactive and then becomes active, under
+  // receive traffic over all 28 patterns
+  task automatic rewrite_inactive_banks();
+    int pairs [$];
+    bit banks_done;
+    for (int u1 = 0; u1 < RAILS; u1++)
+      for (int u2 = u1 + 1; u2 < RAILS; u2++)
+        pairs.push_back(8 * u1 + u2);
+    banks_done = 0;
+    fork
+      begin
+        for (int turn = 0; turn < 2; turn++) begin
+          load_bank(!active_bank, 1);
+          load_bank(!active_bank, 0);
+          active_bank = !active_bank;
+          write_ctrl(1);
+          wait_core(20);
+        end
+        banks_done = 1;
+      end
+      begin
+        for (int k = 0; !banks_done; k++) begin
+          send_rx(next_rx_message(), pair_mask(pairs[k % 28] / 8, pairs[k % 28] % 8), 1);
+          while (rx_queue[0].size() + rx_queue[6].size() > 2 && !banks_done)
+            wait_core(1);
+        end
+      end
+    join
+    wait_receive_drain();
+  endtask
+
+  // a timer loaded with 0 never runs out, and a TIMEOUT write reaches only later allocations
+  task automatic timeout_rules();
+    ecte_message held;
+    ecte_message timed;
+    ecte_record record;
+    int lost_before;
+    int cycles;
+    real first_ns;
     set_timeout(0);
     lost_before = scoreboard.lost_seen;
     held = next_rx_message();
@@ -1815,11 +1879,12 @@ module ecte_tb;
     if (scoreboard.find(held).outputs != 0)
       fail("message allocated while TIMEOUT was 0 returned before its sixth fragment", $realtime);
     send_frame(held, 5);
-    wait_drain(2000.0);
+    wait_receive_drain(2000.0);
     record = scoreboard.find(held);
     if (record.outputs != 1 || record.lost_outputs != 0)
       fail("message allocated while TIMEOUT was 0 not rebuilt once its sixth fragment came", $realtime);
     check_counters();
+    set_timeout(32'h4000);
   endtask
 
   // each word goes over garbage in two writes of complementary strobes and then once with no strobe.
@@ -1862,10 +1927,6 @@ module ecte_tb;
   task automatic count_past_low_half();
     ecte_message message;
     message = make_message(0, 0);
-    set_tx_disable(8'hff);
-    u_axil.write(DMA_ERRORS, 0);
-    dma_errors_model = 0;
-
     send_flagged(message, 1365, -3, MESSAGE_BEATS);
     expect_register(DMA_ERRORS, 32'h0000_fff0, "DMA_ERRORS after 1365 messages with both flags on every beat");
     send_flagged(message, 15, 17, 1);
@@ -1946,42 +2007,7 @@ module ecte_tb;
     expect_register(TIMEOUT, 32'h0000_0321, "TIMEOUT after writes elsewhere");
     u_axil.write(TX_DISABLE, 32'h0);
     set_timeout(32'h4000);
-
-    phase("bank 1 loaded over garbage with byte strobes, unmapped writes that would alias it, and traffic over all 28 patterns");
-    load_bank(0, 0);
-    load_bank_by_bytes(1);
-    for (int u1 = 0; u1 < RAILS; u1++)
-      for (int u2 = u1 + 1; u2 < RAILS; u2++) begin
-        pairs.push_back(8 * u1 + u2);
-        u_axil.write_posted(12'h400 + 12'(16 * (8 * u1 + u2) + 4 * ((u1 + u2) % 4)), $urandom());
-      end
-    u_axil.write_flush();
-    expect_register(COEF + 12'h4d0, 32'h0, "COEF of bank 1 pattern 13 after loading");
-    active_bank = 1;
     configure();
-    expect_register(CTRL, {16'h0, tx_epoch_value, 8'h03}, "CTRL");
-    pairs.shuffle();
-    foreach (pairs[i])
-      send_rx(next_rx_message(), pair_mask(pairs[i] / 8, pairs[i] % 8), 2);
-    for (int i = 0; i < 4; i++)
-      void'(send_dma());
-    wait_drain();
-    check_counters();
-
-    phase("tx_epoch written alone by its strobe, while bank 0 holds garbage");
-    load_bank(0, 1);
-    epoch = tx_epoch_value + 8'h21;
-    u_axil.write_strobe(CTRL, {16'hffff, epoch, 8'h00}, 4'b0010);
-    tx_epoch_value = epoch;
-    tx_reference.epoch = epoch;
-    expect_register(CTRL, {16'h0, epoch, 8'h03}, "CTRL after a write of tx_epoch alone");
-    for (int i = 0; i < 6; i++) begin
-      lost_rails = 8'(1 << $urandom_range(DATA_RAILS - 1));
-      send_rx(next_rx_message(), ~lost_rails, 1);
-    end
-    for (int i = 0; i < 4; i++)
-      void'(send_dma());
-    wait_drain();
 
     phase("misplaced and missing flags on dma_in, each beat counted once");
     void'(send_dma(-2, -2));
@@ -1992,10 +2018,6 @@ module ecte_tb;
     dma_errors_model += 1;
     void'(send_dma());
     wait_drain();
-    check_counters();
-
-    phase("counters cleared by writes of random data, one with no strobe");
-    clear_counters(1);
     check_counters();
 
     phase("STATUS with every rail out of transmit credit, then released");
@@ -2014,9 +2036,66 @@ module ecte_tb;
     expect_register(STATUS, 32'h0, "STATUS after the MACs resume");
     check_counters();
 
-    phase("DMA_ERRORS counted past 65535 by beats with misplaced flags, every rail disabled");
-    count_past_low_half();
+    // dma_in is busy for 47 us while the counter is carried past 65,535, so the receive side and the
+    // control port make their own checks meanwhile
+    phase("DMA_ERRORS counted past 65535 by beats with misplaced flags, every rail disabled, in the background");
+    set_tx_disable(8'hff);
+    u_axil.write(DMA_ERRORS, 0);
+    dma_errors_model = 0;
+    counting = 1;
+    fork
+      count_past_low_half();
+      begin
+        phase("bank 1 loaded over garbage with byte strobes, unmapped writes that would alias it, and traffic over all 28 patterns");
+        load_bank_by_bytes(1);
+        for (int u1 = 0; u1 < RAILS; u1++)
+          for (int u2 = u1 + 1; u2 < RAILS; u2++) begin
+            pairs.push_back(8 * u1 + u2);
+            u_axil.write_posted(12'h400 + 12'(16 * (8 * u1 + u2) + 4 * ((u1 + u2) % 4)), $urandom());
+          end
+        u_axil.write_flush();
+        expect_register(COEF + 12'h4d0, 32'h0, "COEF of bank 1 pattern 13 after loading");
+        active_bank = 1;
+        configure();
+        expect_register(CTRL, {16'h0, tx_epoch_value, 8'h03}, "CTRL");
+        pairs.shuffle();
+        foreach (pairs[i])
+          send_rx(next_rx_message(), pair_mask(pairs[i] / 8, pairs[i] % 8), 2);
+        wait_receive_drain();
+        check_counters();
+
+        // responses are taken at once here, so the banks load at the full write rate under traffic
+        u_axil.response_hold = 0;
+        phase("each inactive bank loaded with garbage, then rewritten, under traffic over all 28 patterns, and switched");
+        rewrite_inactive_banks();
+
+        phase("timeout zero never expires, and a new TIMEOUT applies from the next allocation on");
+        timeout_rules();
+        u_axil.response_hold = 3;
+        load_bank(0, 1);
+      end
+    join
+    counting = 0;
     check_counters();
+
+    // RX_GOOD[0] and MSG_REBUILT, which take the writes without strobes, are not zero here
+    phase("counters cleared by writes of random data, one with no strobe");
+    clear_counters(1);
+    check_counters();
+
+    phase("tx_epoch written alone by its strobe, while bank 0 holds garbage");
+    epoch = tx_epoch_value + 8'h21;
+    u_axil.write_strobe(CTRL, {16'hffff, epoch, 8'h00}, 4'b0010);
+    tx_epoch_value = epoch;
+    tx_reference.epoch = epoch;
+    expect_register(CTRL, {16'h0, epoch, 8'h03}, "CTRL after a write of tx_epoch alone");
+    for (int i = 0; i < 6; i++) begin
+      lost_rails = 8'(1 << $urandom_range(DATA_RAILS - 1));
+      send_rx(next_rx_message(), ~lost_rails, 1);
+    end
+    for (int i = 0; i < 4; i++)
+      void'(send_dma());
+    wait_drain();
 
     // a COEF write reaches its RAM at A+2, so a core reset that asserts before then loses it
     phase("garbage COEF writes to the active bank cut by a core reset after A and after A+1");
@@ -2043,7 +2122,7 @@ module ecte_tb;
   task automatic test_transmit();
     int sent_before;
     tx_epoch_value = 8'h77;
-    start_up();
+    start_up_sending();
     loopback = 1;
     phase("eight messages out on every rail, with gaps on dma_in and each MAC taking beats at random");
     dma_in_gap_max = 4;
@@ -2149,7 +2228,7 @@ module ecte_tb;
     wait_core(100);
     blocked = next_rx_message();
     send_rx(blocked, 8'hff, 0);
-    wait_core(1200);
+    wait_core(700);
     dma_out_mode = READY_HIGH;
     wait_drain();
     record = scoreboard.find(blocked);
@@ -2219,6 +2298,31 @@ module ecte_tb;
     end
   endtask
 
+  // the rails must stop taking frames: no start on any of them for `quiet` core cycles, within `limit` cycles
+  task automatic wait_starts_quiet(bit [7:0] rails, int quiet, int limit);
+    int starts [RAILS];
+    int still;
+    int waited;
+    for (int r = 0; r < RAILS; r++)
+      starts[r] = rx_starts[r];
+    still = 0;
+    waited = 0;
+    while (still < quiet) begin
+      wait_core(1);
+      waited++;
+      still++;
+      for (int r = 0; r < RAILS; r++)
+        if (rails[r] && rx_starts[r] != starts[r]) begin
+          starts[r] = rx_starts[r];
+          still = 0;
+        end
+      if (waited > limit) begin
+        fail($sformatf("rails %b still took frames %0d core cycles after the host stalled", rails, limit), $realtime);
+        return;
+      end
+    end
+  endtask
+
   task automatic expect_returned(ecte_message message, bit lost, string text);
     ecte_record record;
     record = scoreboard.find(message);
@@ -2262,7 +2366,6 @@ module ecte_tb;
     int lost_before;
     int frames_before [RAILS];
     int starts_before;
-    int starts_full [RAILS];
     rx_epoch = 8'h60;
     start_up();
 
@@ -2326,12 +2429,9 @@ module ecte_tb;
     for (int k = 1; k < 16; k++)
       send_rx(make_message(base + k, rx_epoch), 8'h7f, 0);
     send_rx(ahead, 8'h7f, 0);
-    wait_core(1500);
+    wait_starts_quiet(8'h7f, 300, 1800);
     for (int r = 0; r < 7; r++)
-      starts_full[r] = rx_starts[r];
-    wait_core(300);
-    for (int r = 0; r < 7; r++)
-      if (rx_starts[r] != starts_full[r] || rx_queue[r].size() == 0)
+      if (rx_queue[r].size() == 0)
         fail($sformatf("rail %0d did not fill up while the host was stalled", r), $realtime);
     dma_out_mode = READY_HIGH;
     wait_drain(8000.0);
@@ -2424,7 +2524,7 @@ module ecte_tb;
     reuse = make_message(granted.seq + 16, rx_epoch);
     send_rx(reuse, 8'hff, 0);
     wait_rx_idle();
-    wait_core(500);
+    wait_core(200);
     dma_out_mode = READY_HIGH;
     wait_drain();
     expect_returned(granted, 0, "message whose grant waited");
