@@ -61,8 +61,9 @@ covers them.
      - rx_enable, reset 0, holds every rail_rx_ready low. Two coefficient banks, the active bank
        sampled at each grant, software writes only the inactive one. The outcome of a write to the
        active bank is specified, and a message reads its entry once, at its grant.
-     - four-state reset simulation with a frame offered in the first cycle after core reset, and
-       test=axil (inactive bank rewritten during traffic and switched, against the model)
+     - four-state reset simulation with a frame offered in the first cycle after core reset,
+       test=control (frames offered from time zero and refused before rx_enable), and test=registers
+       (each inactive bank rewritten during traffic and switched, against the model)
      - passes
    * - R5
      - A rail receive reset with records queued moved the FIFO write pointer back, so the core read
