@@ -127,7 +127,8 @@ covers them.
      - partition done: IR 0.70% (4.89 mV) in the whole sign-off run of commit c52ba34, with every SRAM at
        its specified power; on the routed top of commit 9d33d79 the sign-off command's power check passes,
        and on feed points that follow the grid's M9 straps its IR check reads VDD 4.32% (30.3 mV), over
-       the limit, worst in the stripe buffer's pin channels (run record Top sign-off run)
+       the limit (run record Top sign-off run). With M8 and M9 made denser (commit 18620e3) the top reads
+       VDD 1.89% (13.2 mV) and VSS 2.03% (14.2 mV), still over the top's 1.2% (run record Top power grid)
    * - R11
      - A partition's core-domain logic lies in the band without M6 and was fed from M5 only: 3 to 5
        mW over 125 x 31 um drop 4.6 to 7.7 mV, above the partition's share.

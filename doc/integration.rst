@@ -160,15 +160,16 @@ each bump column, centred 6 um and 1 um left and 4 um right of it, so every bump
 three straps of its net, and the feed points lie on the straps' centre lines. On the die of 649.2 x
 269.6 um this gives 56 bumps and 168 feed points per supply, with the bumps of a supply 80 um apart
 across and 40 um apart along the straps. Below M9 the top's M8 straps, 2 um wide at a 6 um pitch,
-carry the current across to the head's SRAMs and row FIFO. The IR check of ecte_top feeds each supply at these
-points.
+carry the current across to the head's SRAMs and row FIFO. The IR check of ecte_top feeds each supply
+at these points. The last VSS column stands at x = 580 um, about 60 um from the coefficient and
+descriptor RAMs at the east end, where the top's VSS drop is highest.
 
 The static IR drop limit is 2% of 0.7 V, 14 mV, per supply. Of this, 1.2% (8.4 mV) is the top's share
 from the feed points to the partitions' M6 supply pins and the top's own cells, and 0.8% (5.6 mV) is
 the partition's share from its pins to its cells. Drops in the package and the bumps are outside
 these shares. The SRAMs count 1.8 mW (128x64), 1.0 mW (64x64) and 1.4 mW (256x32) each, which is
-18.4 mW per partition and 48.2 mW in the top. The logic's power comes from the testbench's workload
-run at TT, which has not run yet.
+18.4 mW per partition and 48.2 mW in the top. The logic's power comes from the activity of the
+testbench's workload run, at TT.
 
 Scan
 ----

@@ -521,8 +521,16 @@ Power
 Partitions have M1 and M2 followpins, M5 and M6 straps, and their supply pins on M6. The straps run
 at a 5.4 um pitch, except the M6 straps in the third of the height nearest the spine, which run at
 16.2 um. The core-domain logic there is thus still fed from M6, and the band keeps most of its tracks
-for the top. The SRAMs' M4 rails are reached by the M5 straps. The top adds M7 straps over the whole die, M8 and M9 straps, and feed
-points on M9 at the bump pitch stated in the Integration notes.
+for the top. The SRAMs' M4 rails are reached by the M5 straps. The top adds M7 straps over the whole
+die, M8 and M9 straps, and feed points on M9 at the bump pitch stated in the Integration notes.
+
+The top's grid is sized by its head. The head draws more than half of the top's power, and its 24
+SRAMs, 1.8 mW each, stand in a strip about 41 um wide, about 4 W/mm2, between VDD bump columns 80 um
+apart. Across that distance the current runs on M8, so M8 takes straps of the widest M8 (2 um, 1 um
+apart) at a 6 um pitch, about 1.2 ohm a square for each net, and under each bump three M9 straps of
+2 um carry it along the column. M8 and M9 carry no signal, so this costs no routing track. M5 to M7
+keep their pitches, because denser straps there gave little for the tracks that they take (run record
+Top power grid).
 
 The static IR drop limit is 2% per supply, measured at TT (0.7 V), so 14 mV. Because the drops of the
 levels add, it is shared as 0.8% (5.6 mV) inside a partition and 1.2% (8.4 mV) at the top. The

@@ -384,6 +384,17 @@ and decap.
      - 0
      - 31,712
      - Top sign-off run
+   * - top, M8 at 6 um and three M9 straps a bump
+     - 18620e3
+     - ecte_top
+     - GDS
+     - +9.9 extracted
+     - 0
+     - +8.0 extracted
+     - 1,437
+     - 0
+     - 31,817
+     - Top power grid
 
 The layout pictures in ``pictures/`` are made by the flow's picture rule
 (``make runs/pictures/LEVEL_STAGE.png``) from the DEF of that stage; they are generated files.
