@@ -22,8 +22,7 @@ Scheduled offsets
 
 An offset is the clock pin's latency less the mean register latency of the same clock at the same
 corner, with the top's registers as the reference. A negative offset is an early clock. The routed
-figures are those of the final report of the top at commit 9d33d79 (the layout of commit 80962b0 with
-its repair on the extracted route), on the flow's extraction. Every figure that rests on the SRAM views
+figures are those of the final report of the top at commit 18620e3, on the flow's extraction. Every figure that rests on the SRAM views
 is an estimate, because those views are typical only and carry a 10% derate.
 
 .. list-table::
@@ -41,41 +40,44 @@ is an estimate, because those views are typical only and carry a 10% derate.
      - 26
      - core_clk
      - -40 ps
-     - -80.3 to +68.0 ps
-     - -50.3 to +36.2 ps
+     - -49.3 to -11.6 ps
+     - -27.7 to +4.2 ps
      - hold at ``raddr_in`` and ``ren_in`` from the parity encoder's and the decode control's address registers
    * - stripe buffer write clocks (``wclk`` of the 24 128x64)
      - 24
      - core_clk
      - -40 ps
-     - -81.0 to +68.1 ps
-     - -50.9 to +36.2 ps
+     - -49.9 to -12.2 ps
+     - -24.4 to +3.6 ps
      - hold at the write pins from the ingress's row registers
    * - coefficient bank write clocks (``wclk`` of the 2 128x64)
      - 2
      - cfg_clk
      - -40 ps
-     - -50.2 to -45.8 ps
-     - -36.5 to -33.3 ps
+     - -71.3 to -69.1 ps
+     - -39.0 to -37.0 ps
      - hold at the write pins from the control registers
    * - descriptor RAM clock (``clk`` of the 256x32)
      - 1
      - core_clk
      - -40 ps
-     - -12.7 ps
-     - +9.5 ps
+     - -47.8 ps
+     - -27.7 ps
      - hold at its address and write pins from the tracker
 
 The stripe buffer's 48 clock pins lie in four columns of two stacks along the head. After the clock
 tree stage their branches stood -59.7 to -14.9 ps from the mean with placement parasitics. On the
-extracted route they spread over -81.0 to +68.1 ps, because the taps that they hang from are long
-nets of the register tree whose routed delay differs from the estimate by tens of picoseconds, so the
-routed trees do not meet the schedule within 15 ps. The hold at the SRAM pins is met on the extracted
+extracted route they spread over -49.9 to -11.6 ps in the layout of commit 18620e3 (-81.0 to +68.1
+ps in that of commit 9d33d79), because the taps that they hang from are long nets of the register
+tree whose routed delay differs from the estimate by tens of picoseconds, so the routed trees do not
+meet the schedule within 15 ps. The coefficient banks' write clocks lie 30 ps earlier than scheduled
+in the newer layout. The hold at the SRAM pins is met on the extracted
 route with repair buffers instead. On global routes the branches already lie where the routed wires
 keep them (within about 5 ps), so timing them again there was tried: late branches moved to earlier taps
 of the register tree, early ones got delay buffers. The routed clock pins then came within 25 ps of the
 lead (-64.5 to -27.5 ps), but hold on the clean route fell from -21 to -91 ps at SS and its repair took
-7.0% to 7.7% of the top's cell area, against the 7% limit (run record Top sign-off run). The layout keeps
+7.0% to 7.7% of the top's cell area, against the 7% limit (run record Top sign-off run, on the layout
+of commit 9d33d79). The layout keeps
 the tree described above; trunks of their own for the far groups, as the coefficient write clocks have,
 are the next step.
 
@@ -96,7 +98,7 @@ mean register latency, so its registers have an offset of 0 ps across the levels
    * - ``core_clk`` of the eight partitions
      - core_clk
      - -241.0 ps
-     - -280.8 to -251.4 ps
+     - -292.2 to -250.8 ps
 
 The rail clock pins have no scheduled offset. Their latency is the port buffer's, about 27 ps at SS,
 and the partition's tree gives the rest of the rail clocks' 380 ps target.
