@@ -171,6 +171,46 @@ to the layout.
   fail drop/VSS: 2.0316 % (at most 1.2), 14.2 mV at u_coef_table.u_coef_high.u_ram (643.848, 134.544)
   note: static, with ideal supplies: VDD at the 168 points of power.sources; VSS at the 168 points of power.sources
 
+Sign-off timing of the rebuilt top
+----------------------------------
+
+``signoff run signoff/ecte_top.toml --only timing -j 3`` on the same layout had timed five of its six
+mode and corner sessions when this record was written (func at SS, TT and FF, shift at SS and TT); the
+run had not ended, so its clocks, sdc, constrained and exceptions checks are not judged here. From the
+sessions' reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup, worst
+     - hold, worst apart from the partitions' rail pins
+     - rail port paths
+   * - func, SS
+     - +11.0 ps (``dma_in_data[836]`` into the ingress)
+     - +20.8 ps
+     - 1,364 transmit outputs up to -208.5 ps, 2,144 receive pins' hold up to -231.7 ps
+   * - func, TT
+     - +105.4 ps
+     - +12.3 ps
+     - receive pins' hold up to -180.8 ps
+   * - func, FF
+     - +152.8 ps
+     - +4.2 ps
+     - receive pins' hold up to -156.3 ps
+   * - shift, SS
+     - met
+     - +20.8 ps
+     - receive pins' hold up to -231.7 ps
+   * - shift, TT
+     - met
+     - +12.3 ps
+     - receive pins' hold up to -180.8 ps
+
+The setup endpoint that the whole run found 0.6 ps short on the earlier layout (ram 17's read data into
+the parity encoder) passes. What misses are the rail port paths of the 'tool:' rows, tried again here
+with the same result.
+
 Next
 ----
 
