@@ -66,6 +66,16 @@ columns, where the SRAM clock branch buffers stand too. How the grid feeds that 
 in this run. VSS had not been reported when the run was stopped. Tracing the channel's straps and
 feeding it better is the next step.
 
+Checks that the whole run had not ended
+---------------------------------------
+
+``signoff run signoff/ecte_top.toml -j 4 --only macros,routing,clocks,sdc,constrained,exceptions,levels,goals``
+on the same layout (excerpt ``runs/signoff/ecte_top_rest.txt``). The macros check passes. The clocks,
+sdc, constrained and exceptions checks all wait on one audit session of the constraints for each mode,
+and the session of func at SS had not finished after 60 minutes, the allowance of that run (patience
+3), so the four ended without a verdict. The configuration now sets patience = 8. Routing, levels and
+goals had not ended when this record was written.
+
 Core reset budget split
 -----------------------
 
