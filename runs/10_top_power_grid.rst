@@ -174,9 +174,9 @@ to the layout.
 Sign-off timing of the rebuilt top
 ----------------------------------
 
-``signoff run signoff/ecte_top.toml --only timing -j 3`` on the same layout had timed five of its six
-mode and corner sessions when this record was written (func at SS, TT and FF, shift at SS and TT); the
-run had not ended, so its clocks, sdc, constrained and exceptions checks are not judged here. From the
+``signoff run signoff/ecte_top.toml --only timing -j 3`` on the same layout had timed all six mode and
+corner sessions when this record was written; the run had not ended, so its clocks, sdc, constrained
+and exceptions checks are not judged here. From the
 sessions' reports:
 
 .. list-table::
@@ -206,6 +206,10 @@ sessions' reports:
      - met
      - +12.3 ps
      - receive pins' hold up to -180.8 ps
+   * - shift, FF
+     - met
+     - +4.2 ps
+     - receive pins' hold up to -156.3 ps
 
 The setup endpoint that the whole run found 0.6 ps short on the earlier layout (ram 17's read data into
 the parity encoder) passes. What misses are the rail port paths of the 'tool:' rows, tried again here
