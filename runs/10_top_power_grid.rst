@@ -27,19 +27,19 @@ the redraw, is fine in the flow's own grid, and is left out of the figures below
 
    * - grid
      - worst VDD drop in the head (mV)
-     - SRAMs (mV)
+     - worst stripe buffer SRAM (mV)
    * - as built (M8 2 um at 21.6 um, two M9 straps a bump)
      - 30.3
-     - 26 to 29
+     - 29.4
    * - M8 at 6 um, two M9 straps a bump
-     - 13.4
-     - 10 to 12
+     - 14.0
+     - 11.6
    * - M8 at 6 um, three M9 straps a bump
      - 13.1
-     - 10.0 to 10.6
+     - 10.6
    * - the same, and M7 at 5.4 um
      - 12.3
-     - about 10
+     - 9.3
    * - the same as the third row, and M5 at 2.7 um over the SRAMs
      - 13.1
      - 10.0
@@ -48,10 +48,10 @@ the redraw, is fine in the flow's own grid, and is left out of the figures below
      - 10.0
    * - M8 at 6 um, bumps of the two supplies alternating along each column too
      - 13.4
-     - 9.6 to 10.4
+     - 10.6
    * - the third row, each bump fed over four points along each strap under its 16 um pad
      - 11.8
-     - 8.6 to 9.4
+     - 9.4
 
 With the layers from M6 upward taken as ideal, the third row's worst cell fell from 13.1 to 5.7 mV and
 the SRAMs to about 2 mV; with M7 to M9 ideal, to 6.3 and 4.0 mV. So most of what is left lies in M7 to
@@ -129,10 +129,12 @@ on the new layout:
      - +0.6
 
 The insertion delay check passes (core_clk 661.6 ps over the registers of both levels, cfg_clk 774.1
-ps, rail clocks 384.4 to 395.5 ps). The flat miss at ``dma_in_ready`` comes from the same source as
-the earlier hold miss at the DMA inputs: flat, the port budgets count from the mean over both levels'
-registers, which at SS is 643.1 ps for the partitions' and 668.8 ps for the top's own, while the flow
-repairs against the top's alone. The partitions' trunks end about 25 ps early against the top's tree.
+ps, rail clocks 384.4 to 395.5 ps). The flat miss at ``dma_in_ready`` comes from the port budget's reference. Flat, the budget counts
+from a register near the mean over both levels' registers, and the session takes a partition register
+(``u_rail7/u_arrival_sync.arr_desc[18]``, 605.1 ps at SS), while the launching register
+``u_host_ingress.ready`` sits at 731.1 ps, 62 ps after the top's own register mean (668.8 ps) that the
+flow times against. The partitions' registers average 643.1 ps, so their trunks end about 25 ps early
+against the top's tree.
 
 IR on the rebuilt top
 ---------------------

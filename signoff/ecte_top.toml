@@ -1,8 +1,8 @@
 include = "signoff/ecte_top.limits.toml"
 design = "designs/ecte_top.json"
 
-# The timing sessions that audit the constraints run over an hour a mode at this size, and the default
-# allowance stopped them at 60 minutes.
+# The timing sessions that audit the constraints run over an hour a mode at this size, and with no
+# setting here (patience 3) they were stopped at 60 minutes.
 patience = 8
 
 # run-time copies of the SRAM views without internal power, the partition's views and the layout, written by the flow
