@@ -5,17 +5,12 @@ The top's clock trees are built for its own registers alone. The clock pins of i
 three clock pins of each partition are taken off their nets while the trees are built and are hung back
 on them afterwards (``flow/scripts/ecte_top_cts_post.tcl``).
 
-* The clock pins of each SRAM get one buffer beside them, on a VDD strap of M5, legalized at once and
-  held in place, and fed from the tap of the register tree whose latency at SS is nearest the pins'
-  target, a late tap counting four times an early one. Delay buffers ahead of it make up what the tap
-  leaves early. The tree aims the branches 10 ps earlier than the schedule, because the routed wires
-  of the top of commit 18620e3 put them 3 to 10 ps later against the registers than the placement
-  estimate did. Every branch is tuned again once all stand.
-  The coefficient banks' write clocks are far from the configuration registers' tree, so they get a
-  trunk of their own from the clock gate, with repeaters every 100 um and delay buffers beside the pins.
-* Delay buffers between the core_clk port and the tree's root then bring the registers' mean latency to
-  the 650 ps insertion target. They come after the SRAM branches, whose load moves the mean by about
-  20 ps, and they lie ahead of every tap, so they keep the branches' offsets.
+* Each group of SRAM clock pins within 6 um of each other (the two SRAMs across a pin channel, or one
+  SRAM of an outer column) gets one buffer beside it, legalized at once and held in place, fed from the
+  tap of the register tree that brings the pins nearest their scheduled offset at SS. Every branch is
+  tuned again once all stand. The coefficient banks'
+  write clocks are far from the configuration registers' tree, so they get a trunk of their own from the
+  clock gate, with repeaters every 100 um and delay buffers beside the pins.
 * Each partition's core_clk pin gets a trunk of its own from the port, matched so that the pin is due
   at the top's mean register latency less the partition's own mean register latency (241.0 ps at SS,
   from the partition's final report). Registers on both sides of the spine ports then see the same

@@ -11,9 +11,6 @@ export CFG_CLOCK_LATENCY = 765
 export PARTITION_CLOCK_LATENCY = $(shell awk 'NF == 7 && ($$2 == "slow" || $$2 == "fast") && $$3 ~ /^[0-9]+$$/ \
   {print $$1 "/" $$2, $$5}' $(ABSTRACT_DIR)/../../final_report.txt)
 export SRAM_CLOCK_LEAD = 40
-# the routed wires had put the SRAM branches 3 to 10 ps later against the registers than the placement
-# estimate did, so the tree aims them this much earlier than the schedule
-export SRAM_CLOCK_ROUTE_DRIFT = 10
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export ECTE_FLOW_SDC = $(abspath $(FLOW_SCRIPTS)/../../constraints/ecte_top.flow.sdc)

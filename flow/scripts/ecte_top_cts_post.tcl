@@ -106,48 +106,10 @@ proc pad_root {clock target master} {
     $clock $added $mean $target]
 }
 
-# centres of the VDD straps on M5, in database units
-proc supply_strap_centers {} {
-  set block [ord::get_db_block]
-  set centers {}
-  foreach swire [[$block findNet VDD] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
-        lappend centers [expr {([$box xMin] + [$box xMax]) / 2}]
-      }
-    }
-  }
-  return [lsort -integer -unique $centers]
-}
-
-# The nearest x to x whose cell of the given width stands on a VDD strap of M5 and inside a row at y. A
-# strong buffer between two straps draws its current along the thin M1 and M2 rails, which cost the pin
-# channels' clock buffers 4 to 7 mV of static drop.
-proc on_supply_strap {x y width} {
-  set block [ord::get_db_block]
-  set best $x
-  set distance ""
-  foreach center $::supply_straps {
-    set left [expr {$center - $width / 2}]
-    foreach row [$block getRows] {
-      set box [$row getBBox]
-      if {$y >= [$box yMin] && $y < [$box yMax] && $left >= [$box xMin] && $left + $width <= [$box xMax]} {
-        if {$distance eq "" || abs($left - $x) < $distance} {
-          set best $left
-          set distance [expr {abs($left - $x)}]
-        }
-        break
-      }
-    }
-  }
-  return $best
-}
-set ::supply_straps [supply_strap_centers]
-
 # branch buffer
 # A group of macro clock pins gets one buffer beside it, legalized at once and then held in place, so that
-# the repairs after the tree leave its wires as they were timed. It stands on a VDD strap and is fed from
-# the tap of the clock's ungated tree that brings the pins nearest their target latency at the slow corner.
+# the repairs after the tree leave its wires as they were timed. It is fed from the tap of the clock's
+# ungated tree that brings the pins nearest their target latency at the slow corner.
 proc hang_on_tree {iterms clock target master name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -155,8 +117,6 @@ proc hang_on_tree {iterms clock target master name} {
   set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set width [[[ord::get_db] findMaster $master] getWidth]
-  set x [on_supply_strap $x $y $width]
 
   set nearest [lindex [lsort -real -index 4 [clock_taps $clock $x $y]] 0]
   foreach iterm $iterms {
@@ -194,13 +154,7 @@ proc clock_taps {clock x y} {
 }
 
 # The first guess goes by each tap's own latency and the branch's delay from its present tap; the six
-# likeliest taps are then timed. A late branch can't be mended afterwards, so lateness counts four times
-# as much as earliness, and delay buffers make up what an early branch lacks.
-proc branch_error {latency target} {
-  set error [expr {$latency - $target}]
-  return [expr {$error > 0 ? 4 * $error : -$error}]
-}
-
+# likeliest taps are then timed.
 proc tune_branch {branch_inst pins clock target} {
   $branch_inst setDoNotTouch 0
   lassign [$branch_inst getLocation] x y
@@ -211,7 +165,7 @@ proc tune_branch {branch_inst pins clock target} {
   set guess [expr {[mean_pin_latency $pins $clock slow] - $present}]
 
   set ranked [lsort -real -index 0 [lmap tap $taps {
-    list [expr {[branch_error [expr {[lindex $tap 1] + $guess}] $target] + 0.1 * [lindex $tap 4]}] {*}$tap
+    list [expr {abs([lindex $tap 1] + $guess - $target) + 0.1 * [lindex $tap 4]}] {*}$tap
   }]]
   set best ""
   foreach candidate [lrange $ranked 0 5] {
@@ -219,7 +173,7 @@ proc tune_branch {branch_inst pins clock target} {
     $input disconnect
     $input connect $net
     estimate_parasitics -placement
-    set error [branch_error [mean_pin_latency $pins $clock slow] $target]
+    set error [expr {abs([mean_pin_latency $pins $clock slow] - $target)}]
     if {$best eq "" || $error < [lindex $best 0]} {
       set best [list $error $net]
     }
@@ -228,34 +182,13 @@ proc tune_branch {branch_inst pins clock target} {
   $input disconnect
   $input connect $net
   $branch_inst setDoNotTouch 1
-  puts [format "%s: %d pins of %s from %s, %+.1f ps from the target of %.1f ps" \
-    [$branch_inst getName] [llength $pins] $clock [$net getName] \
-    [expr {[mean_pin_latency $pins $clock slow] - $target}] $target]
+  puts [format "%s: %d pins of %s from %s, %.1f ps off the target of %.1f ps" \
+    [$branch_inst getName] [llength $pins] $clock [$net getName] $error $target]
 }
 
-# delay buffers ahead of a branch buffer while its pins are more than half a buffer early
-proc pad_branch {branch_inst pins clock target padding step} {
-  lassign [$branch_inst getLocation] x y
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  estimate_parasitics -placement
-  set latency [mean_pin_latency $pins $clock slow]
-  set padded 0
-  $branch_inst setDoNotTouch 0
-  while {$latency + $step / 2 < $target && $padded < 8} {
-    set buffer [insert_buffer -buffer_cell $padding -load_pins [list [sta_pin [input_of $branch_inst]]] \
-      -buffer_name sram_clock_delay -net_name sram_clock_delay -location $location]
-    set_dont_touch $buffer
-    incr padded
-    estimate_parasitics -placement
-    set previous $latency
-    set latency [mean_pin_latency $pins $clock slow]
-    set step [expr {$latency - $previous}]
-  }
-  $branch_inst setDoNotTouch 1
-  puts [format "%s: %d delay buffers, %+.1f ps from the target of %.1f ps" [$branch_inst getName] $padded \
-    [expr {$latency - $target}] $target]
-}
+pad_root core_clk $::env(CORE_CLOCK_LATENCY) $::env(CLOCK_DELAY_BUFFER)
+pad_root cfg_clk $::env(CFG_CLOCK_LATENCY) $::env(CLOCK_DELAY_BUFFER)
+estimate_parasitics -placement
 
 # macro clock pins, taken off their nets before the tree
 set branch_master $::env(SRAM_CLOCK_BUFFER)
@@ -359,87 +292,6 @@ proc pad_trunk {trunk clock target padding name} {
     $clock [get_full_name [lindex $pins 0]] $steps $length $padded $latency $target]
 }
 
-# SRAM clock branches
-# The clock pins of one SRAM share a branch, due the scheduled lead ahead of their clock's registers. The
-# lead gives the SRAM inputs their hold time without delay cells. Two SRAMs across a pin channel get a
-# branch each: a branch draws about 17 uW for each SRAM clock pin, and a buffer that drove four pins drew
-# its 70 uW through the one via stack of each rail row beside it. The branches aim the routed drift
-# earlier than their lead, which the routed wires take back. The coefficient RAMs' write clocks lie at
-# the far end from the configuration registers' tree and get trunks of their own further down.
-set lead [expr {$::env(SRAM_CLOCK_LEAD) + $::env(SRAM_CLOCK_ROUTE_DRIFT)}]
-set branches {}
-set trunk_groups {}
-set register_means [dict create core_clk [lindex [register_latency core_clk slow] 1] cfg_clk [lindex [register_latency cfg_clk slow] 1]]
-dict for {clock iterms} $sram_pins {
-  set target [expr {[dict get $register_means $clock] - $lead}]
-  set groups [dict create]
-  foreach iterm $iterms {
-    dict lappend groups [[$iterm getInst] getName] $iterm
-  }
-  foreach group [dict values $groups] {
-    if {$clock eq "cfg_clk"} {
-      lappend trunk_groups $group
-    } else {
-      lappend branches [hang_on_tree $group $clock $target $branch_master sram_clock]
-    }
-  }
-}
-
-# Each branch loads its tap and moves the registers and branches hung before it, so every branch is
-# tuned again once all of them stand, against the registers' mean as it then is.
-foreach clock [lsort -unique [lmap branch $branches {lindex $branch 2}]] {
-  dict set register_means $clock [lindex [register_latency $clock slow] 1]
-}
-foreach branch $branches {
-  lassign $branch branch_inst pins clock
-  tune_branch $branch_inst $pins $clock [expr {[dict get $register_means $clock] - $lead}]
-}
-
-# The roots are padded once the SRAM branches stand, since their load moves the registers' mean by about
-# 20 ps. The padding lies ahead of every tap, so it keeps the branches' offsets. cfg_clk is divided from
-# core_clk, so it comes second.
-pad_root core_clk $::env(CORE_CLOCK_LATENCY) $::env(CLOCK_DELAY_BUFFER)
-pad_root cfg_clk $::env(CFG_CLOCK_LATENCY) $::env(CLOCK_DELAY_BUFFER)
-estimate_parasitics -placement
-
-# a delay buffer's step, from those at the root of core_clk
-set steps {}
-foreach inst [$block getInsts] {
-  if {[string match core_clk_delay* [$inst getName]]} {
-    set before [clock_pin_latency [sta_pin [input_of $inst]] core_clk slow]
-    set after [clock_pin_latency [sta_pin [$inst findITerm Y]] core_clk slow]
-    if {$before ne "" && $after ne ""} {
-      lappend steps [expr {$after - $before}]
-    }
-  }
-}
-if {[llength $steps] == 0} {
-  utl::error FLW 952 "no delay buffer at the root of core_clk to measure"
-}
-set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
-puts [format "delay buffer step: %.1f ps at the slow corner (median of %d)" $step [llength $steps]]
-foreach clock [lsort -unique [lmap branch $branches {lindex $branch 2}]] {
-  dict set register_means $clock [lindex [register_latency $clock slow] 1]
-}
-foreach branch $branches {
-  lassign $branch branch_inst pins clock
-  pad_branch $branch_inst $pins $clock [expr {[dict get $register_means $clock] - $lead}] $::env(CLOCK_DELAY_BUFFER) $step
-}
-
-# The coefficient RAMs' write clock trunks hang on the clock gate's output ahead of the padding at the
-# root of cfg_clk, so they arrive as early as their length allows.
-set cfg_target [expr {[lindex [register_latency cfg_clk slow] 1] - $::env(SRAM_CLOCK_LEAD)}]
-foreach group $trunk_groups {
-  set xs [lmap iterm $group {lindex [$iterm getAvgXY] 1}]
-  set ys [lmap iterm $group {lindex [$iterm getAvgXY] 2}]
-  set centroid [list [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $dbu}] \
-    [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys] / $dbu}]]
-  set trunk [build_trunk $group [clock_source_net cfg_clk] $centroid $branch_master sram_clock]
-  estimate_parasitics -placement
-  pad_trunk $trunk cfg_clk $cfg_target $::env(CLOCK_DELAY_BUFFER) sram_clock
-}
-
-# partition trunks, against the registers' mean as padded
 set partition_latency [dict create {*}$::env(PARTITION_CLOCK_LATENCY)]
 set core_mean [lindex [register_latency core_clk slow] 1]
 set partition_target [expr {$core_mean - [dict get $partition_latency core_clk/slow]}]
@@ -480,6 +332,66 @@ dict for {clock iterms} $partition_pins {
 }
 estimate_parasitics -placement
 
+# SRAM clock branches
+# SRAM clock pins within 6 um of each other share a branch, due the scheduled lead ahead of their clock's
+# registers. The lead gives the SRAM inputs their hold time without delay cells. The coefficient RAMs'
+# write clocks lie at the far end from the configuration registers' tree, so they get a trunk of their
+# own from the clock gate, which arrives as early as its length allows.
+set lead $::env(SRAM_CLOCK_LEAD)
+set branches {}
+set register_means [dict create core_clk $core_mean cfg_clk [lindex [register_latency cfg_clk slow] 1]]
+dict for {clock iterms} $sram_pins {
+  set target [expr {[dict get $register_means $clock] - $lead}]
+  set remaining $iterms
+  while {[llength $remaining] > 0} {
+    set group [list [lindex $remaining 0]]
+    set remaining [lrange $remaining 1 end]
+    set grown 1
+    while {$grown} {
+      set grown 0
+      set others {}
+      foreach iterm $remaining {
+        lassign [$iterm getAvgXY] found x y
+        set close 0
+        foreach member $group {
+          lassign [$member getAvgXY] found member_x member_y
+          if {abs($x - $member_x) + abs($y - $member_y) <= 6 * $dbu} {
+            set close 1
+            break
+          }
+        }
+        if {$close} {
+          lappend group $iterm
+          set grown 1
+        } else {
+          lappend others $iterm
+        }
+      }
+      set remaining $others
+    }
+    if {$clock eq "cfg_clk"} {
+      set xs [lmap iterm $group {lindex [$iterm getAvgXY] 1}]
+      set ys [lmap iterm $group {lindex [$iterm getAvgXY] 2}]
+      set centroid [list [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $dbu}] \
+        [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys] / $dbu}]]
+      set trunk [build_trunk $group [clock_source_net cfg_clk] $centroid $branch_master sram_clock]
+      estimate_parasitics -placement
+      pad_trunk $trunk cfg_clk $target $::env(CLOCK_DELAY_BUFFER) sram_clock
+    } else {
+      lappend branches [hang_on_tree $group $clock $target $branch_master sram_clock]
+    }
+  }
+}
+
+# Each branch loads its tap and moves the registers and branches hung before it, so every branch is
+# tuned again once all of them stand, against the registers' mean as it then is.
+foreach clock [lsort -unique [lmap branch $branches {lindex $branch 2}]] {
+  dict set register_means $clock [lindex [register_latency $clock slow] 1]
+}
+foreach branch $branches {
+  lassign $branch branch_inst pins clock
+  tune_branch $branch_inst $pins $clock [expr {[dict get $register_means $clock] - $lead}]
+}
 estimate_parasitics -placement
 report_clock_latencies "tree with the macro clock pins"
 
