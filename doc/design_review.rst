@@ -128,7 +128,10 @@ covers them.
        its specified power; on the routed top of commit 9d33d79 the sign-off command's power check passes,
        and on feed points that follow the grid's M9 straps its IR check reads VDD 4.32% (30.3 mV), over
        the limit (run record Top sign-off run). With M8 and M9 made denser (commit 18620e3) the top reads
-       VDD 1.89% (13.2 mV) and VSS 2.03% (14.2 mV), still over the top's 1.2% (run record Top power grid)
+       VDD 1.89% (13.2 mV) and VSS 2.03% (14.2 mV), still over the top's 1.2% (run record Top power grid).
+       With bumps alternating along each column and the SRAM clock buffers on supply straps, a routed
+       layout of the tree of commit d8cdad4 read VDD 1.50% (10.5 mV); its grid lacked the VSS straps on
+       M9, so VSS was not read (run record Top feed points and clock branches)
    * - R11
      - A partition's core-domain logic lies in the band without M6 and was fed from M5 only: 3 to 5
        mW over 125 x 31 um drop 4.6 to 7.7 mV, above the partition's share.

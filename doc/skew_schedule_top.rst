@@ -79,7 +79,10 @@ lead (-64.5 to -27.5 ps), but hold on the clean route fell from -21 to -91 ps at
 7.0% to 7.7% of the top's cell area, against the 7% limit (run record Top sign-off run, on the layout
 of commit 9d33d79). The layout keeps
 the tree described above; trunks of their own for the far groups, as the coefficient write clocks have,
-are the next step.
+are the next step. A tree with a branch for each SRAM, taps chosen against lateness
+and delay buffers on early branches, put the routed SRAM clocks 53 to 81 ps ahead of the registers and
+took the hold buffers to 7.28% of the area, so it was withdrawn (run record Top feed points and clock
+branches).
 
 Partition clock pins
 --------------------

@@ -395,6 +395,50 @@ and decap.
      - 0
      - 31,817
      - Top power grid
+   * - top, alternating bumps, a branch for each SRAM, every branch padded on the extracted route
+     - d8cdad4 and a padding step not committed
+     - ecte_top
+     - GDS
+     - -130.9 extracted
+     - -3,128
+     - +8.1 extracted
+     - 1,884
+     - 0
+     - 31,908
+     - Top feed points and clock branches
+   * - the same, only early SRAM branches padded
+     - d8cdad4 and a padding step not committed
+     - ecte_top
+     - GDS
+     - +5.8 extracted
+     - 0
+     - +8.1 extracted
+     - not kept
+     - 0
+     - 32,083
+     - Top feed points and clock branches
+   * - the same, no padding
+     - d8cdad4
+     - ecte_top
+     - routed and repaired (final report not written)
+     - +5.7 extracted
+     - 0
+     - +8.2 extracted
+     - not kept
+     - 0
+     - 32,310
+     - Top feed points and clock branches
+   * - the same tree, M9 straps in pairs
+     - 29eb399
+     - ecte_top
+     - detailed route, 37 violations left
+     - not extracted
+     - not extracted
+     - -120.0 after the tree stage
+     - 2,091
+     - 37
+     - 29,947 after the tree stage
+     - Top feed points and clock branches
 
 The layout pictures in ``pictures/`` are made by the flow's picture rule
 (``make runs/pictures/LEVEL_STAGE.png``) from the DEF of that stage; they are generated files.
