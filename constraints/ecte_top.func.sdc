@@ -101,12 +101,10 @@ for {set chain 0} {$chain < 26} {incr chain} {
 }
 
 set resets [get_ports {core_rst_n rail_rx_rst_n[*] rail_tx_rst_n[*]}]
-# The asynchronous resets reach only the clears of the reset synchronizers, so they keep a bound but no
-# hold check. Their delay moves assertion and release alike and shortens no reset, so the bound is two
-# core periods from the port to any synchronizer: one to a partition pin and one inside the partition.
-set_max_delay -ignore_clock_latency -from $resets 1418.4
+# the asynchronous resets reach only the clears of the reset synchronizers, so they keep a bound but no hold check
+set_max_delay -ignore_clock_latency -from $resets 709.2
 set_false_path -hold -from $resets
 
 set partition_resets [get_pins {u_rail*/core_rst_n u_rail*/rail_rx_rst_n u_rail*/rail_tx_rst_n}]
-# the top's period ends at the partition pins
+# the partitions bound their resets to their own synchronizers, so the top bounds them to the partition pins
 set_max_delay -ignore_clock_latency -from $resets -to $partition_resets 709.2
