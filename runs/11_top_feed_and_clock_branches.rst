@@ -5,10 +5,11 @@ The top of commit 18620e3 read VDD 13.2 mV and VSS 14.2 mV of static drop in the
 check, against the top's share of 8.4 mV (run record Top power grid). Its skew schedule check failed at
 the stripe buffer's clock pins (-49.9 to -11.6 ps against -40 +-15 ps) and the coefficient banks' write
 clocks (-71.3 ps), and its flat timing at the core reset into the partitions (-185.2 ps). This run
-traced the drop to the feed points and to the SRAM clock buffers, changed the bump plan, the east end's
-floorplan and the reset bound, and tried a clock tree with a branch for each SRAM on a supply strap,
-padded on the extracted route. The tree cost more hold buffers than the budget allows and was
-withdrawn. The other changes stand; the top of the current flow has not been rebuilt.
+traced the drop to the feed points and to the SRAM clock buffers and changed the bump plan and the east
+end's floorplan. It also tried a reset bound of two periods across the levels, and a clock tree with a
+branch for each SRAM on a supply strap, padded on the extracted route. The bound loosened what the flat
+timing holds the hierarchy to, and the tree cost more hold buffers than the budget allows, so both were
+withdrawn. The other changes stand, and the top of the current flow has not been rebuilt.
 
 Where the drop lay
 ------------------
@@ -69,11 +70,12 @@ Changes
   insertion targets only once the branches stand, because the branches' load had moved the registers'
   mean by 22 ps, and the coefficient write clock trunks hang ahead of the padding at the root of
   cfg_clk (``flow/scripts/ecte_top_cts_post.tcl``).
-- Reset bound: the asynchronous resets are bounded by two core periods from the port to any
-  synchronizer, one to a partition pin and one inside the partition, which the levels already gave
-  each other; a reset's delay moves assertion and release alike and shortens no reset. On the top of
-  commit 18620e3 the flat timing's reset group then passes with +371.8 ps, where one period had left
-  -185.2 ps.
+- Reset bound (withdrawn, commit ece931b): the asynchronous resets were bounded by two core periods
+  from the port to any synchronizer, one to a partition pin and one inside the partition, as the levels
+  bound them each. On the top of commit 18620e3 the flat timing's reset group then passed with +371.8
+  ps, where one period leaves -185.2 ps. It loosens the bound that the flat timing holds the hierarchy
+  to, so it was withdrawn, and the reset miss stays open until the reset tree is built before
+  placement.
 
 Attempts
 --------
