@@ -18,11 +18,9 @@ add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1
 
 # M9 straps under the bump columns, which stand 40 um apart from x = 20 um. Along each column the bumps
 # alternate between VDD and VSS, so that both supplies reach every column and both ends of the die. Two
-# pairs of straps of the widest M9, VDD and VSS 2 um apart, run under each bump column and its 16 um
-# pads, centred 6 and 2 um left and 2 and 6 um right of it. Straps given one net each (-nets) lost every
-# VSS strap but one.
-foreach center {-6.0 2.0} {
-  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 40.0 -offset [expr {20.0 + $center - 1.0}]
+# straps of each supply, of the widest M9, run under each bump column and its 16 um pads.
+foreach {net center} {VDD -6.0 VSS -2.0 VDD 2.0 VSS 6.0} {
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 40.0 -nets $net -offset [expr {20.0 + $center - 1.0}]
 }
 
 # cut pitches that keep the vias above M6 to the deck's spacing
