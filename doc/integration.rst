@@ -154,15 +154,15 @@ The block has one supply, VDD, and its ground, VSS. Timing uses 0.63 V (SS) and 
 and IR use 0.7 V (TT). The supply pins of ecte_top are its M9 straps.
 
 The feed points assume bumps on a 40 um pitch. Bump columns stand at x = 20 + 40c um (c = 0 to 15)
-and bump rows at y = 20 + 40k um (k = 0 to 6) from the die's lower left corner. The two supplies
-alternate along every row and every column, so that the bump at column c and row k is VDD where c + k
-is odd and VSS where it is even. Four of the top's M9 straps, 2 um wide, run under each bump column,
-centred 6 um and 2 um left and 2 um and 6 um right of it, and carry VDD, VSS, VDD and VSS in that order.
-A bump pad of 16 um lands on the two straps of its own supply over the pad's height, so the feed points
-of a bump are four points 4 um apart along each of those two straps. On the die of 649.2 x 269.6 um this
-gives 56 bumps and 448 feed points per supply, and every column, the first and last included, carries
-both supplies. Below M9 the top's M8 straps, 2 um wide at a 6 um pitch, carry the current across to
-the head's SRAMs and row FIFO. The IR check of ecte_top feeds each supply at these points.
+and bump rows at y = 20 + 40k um (k = 0 to 6) from the die's lower left corner. Even columns are VSS
+and odd columns VDD, as the top's grid draws them. Three of the top's M9 straps, 2 um wide, run under
+each bump column, centred 6 um and 1 um left and 4 um right of it, so every bump pad of 16 um covers
+three straps of its net, and the feed points lie on the straps' centre lines. On the die of 649.2 x
+269.6 um this gives 56 bumps and 168 feed points per supply, with the bumps of a supply 80 um apart
+across and 40 um apart along the straps. Below M9 the top's M8 straps, 2 um wide at a 6 um pitch,
+carry the current across to the head's SRAMs and row FIFO. The IR check of ecte_top feeds each supply
+at these points. The last VSS column stands at x = 580 um, about 60 um from the coefficient and
+descriptor RAMs at the east end, where the top's VSS drop is highest.
 
 The static IR drop limit is 2% of 0.7 V, 14 mV, per supply. Of this, 1.2% (8.4 mV) is the top's share
 from the feed points to the partitions' M6 supply pins and the top's own cells, and 0.8% (5.6 mV) is

@@ -92,17 +92,10 @@ $corridor setSoft
 puts [format "  stripe corridor %.2f to %.2f um, kept free of cells from %.2f to %.2f um" $corridor_y0 $corridor_y1 \
   $corridor_x0 $corridor_x1]
 
-# Coefficient tables and descriptor RAM at the east end of the spine, pins facing the tracker. They draw
-# 5 mW in 35 um, and the core's east edge lies about 29 um beyond the last bump column (bumps 40 um apart
-# from x = 20 um), so the three are centred on that column.
+# coefficient tables and descriptor RAM at the east end of the spine, pins facing the tracker
 set spine_y0 [block_property ecte_spine_y0]
 set spine_y1 [block_property ecte_spine_y1]
-set last_bump_column [expr {20.0 + 40.0 * floor(($die_width - 28.0) / 40.0)}]
-set east_width [expr {-$pin_channel}]
-foreach name $east_end {
-  set east_width [expr {$east_width + double([[[$block findInst $name] getMaster] getWidth]) / $dbu + $pin_channel}]
-}
-set x [expr {min($core_x1, $last_bump_column + $east_width / 2)}]
+set x $core_x1
 foreach name [lsort -dictionary $east_end] {
   set master [[$block findInst $name] getMaster]
   set width [expr {double([$master getWidth]) / $dbu}]

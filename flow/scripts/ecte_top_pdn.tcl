@@ -16,11 +16,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -off
 # 2 W/mm2, so its straps of the widest M8 (2 um, 1 um apart) stand at the closest pitch
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
-# M9 straps under the bump columns, which stand 40 um apart from x = 20 um. Along each column the bumps
-# alternate between VDD and VSS, so that both supplies reach every column and both ends of the die. Two
-# straps of each supply, of the widest M9, run under each bump column and its 16 um pads.
-foreach {net center} {VDD -6.0 VSS -2.0 VDD 2.0 VSS 6.0} {
-  add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 40.0 -nets $net -offset [expr {20.0 + $center - 1.0}]
+# M9 straps under the bump columns, which stand 40 um apart from x = 20 um and alternate VDD and VSS,
+# three straps of the widest M9 under each bump of 16 um
+set core_left [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+foreach center {15.0 20.0 25.0} {
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 38.0 -pitch 80.0 -offset [expr {$center - 1.0 - $core_left}]
 }
 
 # cut pitches that keep the vias above M6 to the deck's spacing
