@@ -131,7 +131,7 @@ covers them.
        VDD 1.89% (13.2 mV) and VSS 2.03% (14.2 mV), still over the top's 1.2% (run record Top power grid).
        With bumps alternating along each column and the SRAM clock buffers on supply straps, a routed
        layout of the tree of commit d8cdad4 read VDD 1.50% (10.5 mV); its grid lacked the VSS straps on
-       M9, so VSS was not read (run record Top feed points and clock branches)
+       M9, so VSS was not read; that plan was withdrawn (run record Top feed points and clock branches)
    * - R11
      - A partition's core-domain logic lies in the band without M6 and was fed from M5 only: 3 to 5
        mW over 125 x 31 um drop 4.6 to 7.7 mV, above the partition's share.

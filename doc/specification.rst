@@ -525,14 +525,12 @@ for the top. The SRAMs' M4 rails are reached by the M5 straps. The top adds M7 s
 die, M8 and M9 straps, and feed points on M9 at the bump pitch stated in the Integration notes.
 
 The top's grid is sized by its head. The head draws more than half of the top's power, and its 24
-SRAMs, 1.8 mW each, stand in a strip about 41 um wide, about 4 W/mm2. Across the 40 um between bump
-columns the current runs on M8, so M8 takes straps of the widest M8 (2 um, 1 um apart) at a 6 um pitch,
-about 1.2 ohm a square for each net. The bumps alternate between the supplies along each column as well
-as across, so both supplies reach every column, and under each column two M9 straps of 2 um for each
-supply carry the current along it. M8 and M9 carry no signal, so this costs no routing track. M5 to M7
+SRAMs, 1.8 mW each, stand in a strip about 41 um wide, about 4 W/mm2, between VDD bump columns 80 um
+apart. Across that distance the current runs on M8, so M8 takes straps of the widest M8 (2 um, 1 um
+apart) at a 6 um pitch, about 1.2 ohm a square for each net, and under each bump three M9 straps of
+2 um carry it along the column. M8 and M9 carry no signal, so this costs no routing track. M5 to M7
 keep their pitches, because denser straps there gave little for the tracks that they take (run record
-Top power grid). The east-end SRAMs are centred on the last bump column, 29 um inside the die's east
-edge.
+Top power grid).
 
 The static IR drop limit is 2% per supply, measured at TT (0.7 V), so 14 mV. Because the drops of the
 levels add, it is shared as 0.8% (5.6 mV) inside a partition and 1.2% (8.4 mV) at the top. The

@@ -9,7 +9,9 @@ traced the drop to the feed points and to the SRAM clock buffers and changed the
 end's floorplan. It also tried a reset bound of two periods across the levels, and a clock tree with a
 branch for each SRAM on a supply strap, padded on the extracted route. The bound loosened what the flat
 timing holds the hierarchy to, and the tree cost more hold buffers than the budget allows, so both were
-withdrawn. The other changes stand, and the top of the current flow has not been rebuilt.
+withdrawn. The bump plan and east end were withdrawn too, after CI's dry run of them with the tree of
+commit 18620e3 (commit c68fa67) left 81 router violations at the top; the flow is again that of commit
+18620e3.
 
 Where the drop lay
 ------------------
@@ -193,3 +195,13 @@ run. What it needs next: a rebuild and the command's IR check on both supplies, 
 8.4 mV, SRAM clock branches that stand on supply straps without moving the SRAM clocks earlier than the
 schedule (one branch for each SRAM, tuned without the 10 ps aim and the lateness weight), which the
 analysis put at about 7.7 mV in the head.
+
+CI's dry runs
+-------------
+
+``.ci/run`` on a clean checkout with an empty HOME: commit d8cdad4 (the alternating bumps with the M9
+VSS straps missing, the east end moved, the tried tree and the looser reset bound) passed in 80 minutes
+beside a top rebuild, the top routed clean and placed at -119.6 ps. Commit c68fa67 (the bumps with the
+M9 straps in pairs, the east end moved, the tree and constraints of commit 18620e3) placed the top at
+-112.7 ps and left 81 router violations in its detailed route, which the flow-result check fails, so
+the bump plan and east end were withdrawn as well (commits c8726e5 and b9f489d).
