@@ -57,17 +57,18 @@ current ran along 18 nm M1 and M2 rails and through a single via stack. The east
 um beyond the last bump column, which carried only VDD, and the coefficient and descriptor RAMs (4.7
 mW) stood flush with the core's east edge.
 
-Changes
--------
+Changes tried
+-------------
 
-- Bump plan (integration notes): the supplies alternate along each column as well as across, so both
+- Bump plan (withdrawn, commit c8726e5 and b9f489d): the supplies alternate along each column as well as across, so both
   reach every column. Four M9 straps, VDD, VSS, VDD and VSS, run under each column, and each bump feeds
   its two straps over the pad's height, four points each (``flow/scripts/ecte_top_pdn.tcl``,
   ``flow/scripts/bump_sources.py``, the top's sign-off configuration).
-- East end: the three RAMs are centred on the last bump column (``flow/scripts/ecte_top_macros.tcl``).
+- East end (withdrawn, commit b9f489d): the three RAMs are centred on the last bump column
+  (``flow/scripts/ecte_top_macros.tcl``).
 - SRAM clock branches (withdrawn, commit 1e357a3): one buffer for each SRAM's clock pins, centred on a
-  VDD strap of M5 where a row allows. A tap later than the target counts four times an early one, and delay buffers make up what
-  an early tap leaves. The branches aim 10 ps earlier than the schedule, which the routed wires and the
+  VDD strap of M5 where a row allows. A tap later than the target counts four times an early one, and
+  delay buffers make up what an early tap leaves. The branches aim 10 ps earlier than the schedule, which the routed wires and the
   padding on the extracted route take back. The roots of core_clk and cfg_clk are padded to their
   insertion targets only once the branches stand, because the branches' load had moved the registers'
   mean by 22 ps, and the coefficient write clock trunks hang ahead of the padding at the root of
@@ -190,11 +191,11 @@ Where this leaves the top
      - -114.5
      - -119.6 (the east end's RAMs moved), also in CI's dry run of commit d8cdad4
 
-The current flow keeps the clock tree of commit 18620e3 and the grid, bump plan and east end of this
-run. What it needs next: a rebuild and the command's IR check on both supplies, and, to reach the top's
-8.4 mV, SRAM clock branches that stand on supply straps without moving the SRAM clocks earlier than the
-schedule (one branch for each SRAM, tuned without the 10 ps aim and the lateness weight), which the
-analysis put at about 7.7 mV in the head.
+Every change of this run is withdrawn (see CI's dry runs below), so the flow is that of commit 18620e3.
+To reach the top's 8.4 mV, the analysis points at the alternating bumps with paired M9 straps, the
+east end under the last bump column and SRAM clock branches that stand on supply straps without moving
+the SRAM clocks earlier than the schedule (about 7.7 mV in the head); the router violations that the
+moved floorplan left at the stripe buffer's pin edges need to be understood first.
 
 CI's dry runs
 -------------
