@@ -33,11 +33,11 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
 
-# scan mode takes the resets around their synchronizers and holds every clock gate open
+# scan mode holds every reset synchronizer released
 set_case_analysis 1 [get_ports scan_mode]
-# shift selects the scan inputs of every scan flop
+# shift selects the scan inputs of every scan flop and opens every clock gate but the configuration one
 set_case_analysis 1 [get_ports scan_en]
-# the tester holds every reset inactive while the chains shift
+# the reset inputs reach nothing in scan mode and are tied inactive
 set_case_analysis 1 [get_ports {core_rst_n rail_rx_rst_n[*] rail_tx_rst_n[*]}]
 
 # drivers and loads

@@ -96,9 +96,10 @@ Clocks at the boundary
 
 The AXI4-Lite master must be clocked by cfg_clk_out, not by a divided copy of core_clk of its own.
 cfg_clk_out is a phase of core_clk that only the block knows, because the block's gate decides which
-core_clk edges are cfg_clk edges. The axil\_ ports are timed against cfg_clk_out at the block's port.
-An input must be at its port at most 570 ps after the cfg_clk_out edge, and an output is at its port
-at least 570 ps before the next cfg_clk_out edge. The 570 ps include the chip's delay of cfg_clk_out
+core_clk edges are cfg_clk edges. cfg_clk_out keeps running through a core reset (Interface
+document, section Resets). The axil\_ ports are timed against cfg_clk_out at the block's port. An
+input must be at its port at most 570 ps after the cfg_clk_out edge, and an output is at its port at
+least 570 ps before the next cfg_clk_out edge. The 570 ps include the chip's delay of cfg_clk_out
 from the block's port to the master's registers. The block's SDC defines cfg_clk_out as a clock
 generated from core_clk (divide by 2) at the output port, with its propagated latency, and sets the
 axil\_ delays against it. In shift mode cfg_clk_out equals core_clk at 200 MHz.

@@ -838,8 +838,12 @@ Resets
 ------
 
 Each reset input is asserted asynchronously. Its release is synchronized in every domain that it
-resets by a three-stage synchronizer. All clocks must run while a reset is asserted, and cfg_clk runs
-during core reset.
+resets by a three-stage synchronizer. Every reset needs the clocks of the domains that it resets
+running while it is asserted, which are core_clk and all sixteen rail clocks for core_rst_n and the
+rail's clock for a rail reset. cfg_clk is made from core_clk inside the block. A rail's clocks may
+stop while no reset is asserted. That rail then stalls and the other rails go on, on transmit once
+the rail's TX_DISABLE bit is set, because the encoder starts a message only when every enabled rail
+holds a credit.
 
 .. list-table::
    :header-rows: 1
@@ -978,9 +982,13 @@ specification, section Resets), so the top's own ports open one edge later than 
      - cfg_clk_out
      - taken at the sixth or seventh edge
 
-cfg_clk runs on every core_clk edge while the core reset synchronizer is asserted, and from the edge
-after its release on every other one. rail_rx_ready also stays low after core reset until software sets
-rx_enable.
+In functional mode cfg_clk_out rises on every other core_clk edge, through a core reset too, and no
+two of its rising edges are closer than 1418.4 ps. At the core_clk edge after the core synchronizer
+releases (the fourth or fifth after core_rst_n rises) the divider's phase is set, so cfg_clk_out next
+rises at the sixth or seventh core_clk edge and on every other edge from there. The cfg cycle that
+ends there lasts two or three core cycles. In a four-state simulation cfg_clk_out is unknown until
+the top's units leave reset, and every other control output is known from the release of core_rst_n.
+rail_rx_ready also stays low after core reset until software sets rx_enable.
 
 Requests that meet
 ------------------

@@ -221,13 +221,18 @@ Clocks and modes
      - 380 ps
 
 cfg_clk rises on every other core_clk edge and is timed with core_clk as a related clock, without
-synchronizers. The rail clocks are asynchronous to core_clk and to each other. At the partition level
-the clocks are core_clk, rail_rx_clk and rail_tx_clk.
+synchronizers. The gate's enable (cfg_phase) toggles at every core_clk edge, in reset or not, so
+cfg_clk keeps running at half rate through a core reset. The divider has no reset. Its phase is set
+to 0 at the core_clk edge after the core reset synchronizer releases, which can stretch the cfg
+cycle that ends two edges later to three core cycles and never shortens one (Interface document,
+section Resets). The rail clocks are asynchronous to core_clk and to each other. At the partition
+level the clocks are core_clk, rail_rx_clk and rail_tx_clk.
 
 The modes are func and shift. In shift, every clock port runs at 200 MHz, scan_en is 1 and scan_mode
-is 1. scan_mode holds the cfg_clk gate open, so cfg_clk equals core_clk, and it makes every reset
-synchronizer pass its reset input straight through. Every scan chain holds one clock domain: three
-per partition (core_clk, rail_rx_clk, rail_tx_clk) and two in the top (core_clk, cfg_clk), 26 in all.
+is 1. scan_mode holds the cfg_clk gate open, so cfg_clk equals core_clk, and it holds every reset
+synchronizer released, so the reset inputs have no effect while it is 1. Every scan chain holds one
+clock domain: three per partition (core_clk, rail_rx_clk, rail_tx_clk) and two in the top (core_clk,
+cfg_clk), 26 in all.
 
 Timing is signed off at ASAP7 SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV, and power at
 TT. The SRAM views are typical only and carry a 10% derate, so every timing figure that rests on an
@@ -286,14 +291,14 @@ Reset distribution in the top
   core copy of the TIMEOUT register also have no reset, because they copy sources that take their
   reset values in the first edges of a reset.
 
-  The cfg synchronizer runs on cfg_clk. The core synchronizer holds the cfg clock gate open while it
-  is asserted, so cfg_clk rises at every core_clk edge during a core reset, and the cfg synchronizer
-  fills and empties like the core one. The cfg copies and their loads then have a whole cfg period.
-  The two synchronizers can release a cycle apart, so the cfg units may leave reset up to three core
-  cycles before or after the core units. The core units only read cfg registers, which hold their
-  reset values until software writes them. A write taken while the core units are still in reset is
-  seen by them when they leave it, and a counter clear then finds the counter at 0 already, so
-  neither order matters.
+  The cfg synchronizer runs on cfg_clk, which keeps rising on every other core_clk edge during a
+  core reset. A core reset of the minimum length gives it 16 cfg_clk edges, so the cfg domain takes
+  its reset well within that length. At the release the cfg synchronizer fills at half the rate of
+  the core one, and the cfg units leave reset two to six core cycles after the core units. The cfg
+  copies and their loads have a whole cfg period, at the release as well, because no cfg cycle is
+  shorter than two core cycles. The core units only read cfg registers, which hold their reset values
+  until software writes them, and no AXI4-Lite write is taken before the cfg units have left reset,
+  so this order does not matter.
 
   Because the units take a reset one edge after their synchronizer, each ready and valid output of the
   top's own ports (dma_in_ready, dma_out_valid, axil_awready, axil_wready, axil_bvalid, axil_arready,

@@ -1,7 +1,7 @@
 BENCH_DIR = $(BUILD)/bench
 BENCH_SEED ?= 1
 BENCH_PERIOD = +period_ns=0.7092
-BENCH_RUNS = workload patterns errors backpressure rx_reset tx_reset core_reset control transmit review protocol registers
+BENCH_RUNS = workload patterns errors backpressure rx_reset tx_reset core_reset control transmit review protocol registers cfg_clock
 
 BENCH_RTL = rtl/common/ecte_pkg.sv $(filter-out rtl/common/ecte_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
   $(sort $(wildcard rtl/rail/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/models/*.v))
@@ -35,12 +35,12 @@ define bench_verdict
 	fi
 endef
 
-# every run in the four-state simulator; the core reset run starts the design from random values
+# every run in the four-state simulator; the core reset and cfg clock runs start the design from random values
 bench: $(BENCH_DIR)/files.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/$$run.log; \
-	  if [ $$run = core_reset ]; then \
+	  if [ $$run = core_reset ] || [ $$run = cfg_clock ]; then \
 	    $(call sim_random_start,$<,ecte_tb,$(BENCH_SEED),+test=$$run $(BENCH_PERIOD),ecte_top) > $$log 2>&1; \
 	  else \
 	    $(call sim_fourstate,$<,ecte_tb,$(BENCH_SEED),+test=$$run $(BENCH_PERIOD)) > $$log 2>&1; \

@@ -1,5 +1,6 @@
 module ecte_control_check (
   input logic        core_clk,
+  input logic        core_rst_n,
   input logic [7:0]  rail_rx_clk,
   input logic [7:0]  rail_tx_clk,
   input logic        armed,
@@ -29,6 +30,25 @@ module ecte_control_check (
 
   int unknown_reports = 0;
 
+  // The divider behind cfg_clk has no reset. Its phase is loaded at the fourth core_clk edge after
+  // core_rst_n rises, and the clock gate's latch passes it on at the falling edge after that, so
+  // cfg_clk_out is checked from that edge on. It stays known through every later core reset.
+  int release_edges = 0;
+  bit cfg_known = 0;
+
+  always @(posedge core_clk)
+    if (!core_rst_n)
+      release_edges = 0;
+    else if (armed && release_edges < 4)
+      release_edges++;
+
+  function automatic void report(string where, string names);
+    if (names != "" && unknown_reports < 10) begin
+      unknown_reports++;
+      fail($sformatf("unknown control output at %s edge:%s", where, names), $realtime);
+    end
+  endfunction
+
   function automatic void check(string where);
     string names;
     names = "";
@@ -48,17 +68,23 @@ module ecte_control_check (
     if ($isunknown(axil_arready)) names = {names, " axil_arready"};
     if ($isunknown(axil_rvalid)) names = {names, " axil_rvalid"};
     if ($isunknown(axil_rresp)) names = {names, " axil_rresp"};
-    if ($isunknown(cfg_clk_out)) names = {names, " cfg_clk_out"};
-    if (names != "" && unknown_reports < 10) begin
-      unknown_reports++;
-      fail($sformatf("unknown control output at %s edge:%s", where, names), $realtime);
-    end
+    if (cfg_known && $isunknown(cfg_clk_out)) names = {names, " cfg_clk_out"};
+    report(where, names);
   endfunction
 
   // sampled on both edges of every clock
+  // cfg_clk_out falls with core_clk in the same time step, so at the edge that starts its check it is
+  // sampled once that step has settled (#0), not before
   always @(core_clk)
-    if (armed)
+    if (armed) begin
       check("core_clk");
+      if (!core_clk && !cfg_known && release_edges == 4) begin
+        #0;
+        cfg_known = 1;
+        if ($isunknown(cfg_clk_out))
+          report("core_clk", " cfg_clk_out");
+      end
+    end
 
   for (genvar r = 0; r < 8; r++) begin : g_rail
     always @(rail_rx_clk[r])

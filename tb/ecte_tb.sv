@@ -440,9 +440,85 @@ module ecte_tb;
     cfg_edge_ns = $realtime;
   end
 
+  // cfg_clk_out intervals in test=cfg_clock and test=core_reset, from time zero
+  // The phase load after a core reset may stretch the interval that ends at the sixth or seventh
+  // core_clk edge after core_rst_n rises to three core periods. Every other interval is two. Times are
+  // compared in whole picoseconds, the time precision, because the difference of two $realtime values
+  // in ns can come out a fraction short.
+  bit cfg_timing = 0;
+  longint cfg_rise_ps = 0;
+  int cfg_rises = 0;
+  int cfg_stretched = 0;
+  int cfg_short_run = 0;
+  bit cfg_stop_reported = 0;
+  bit release_seen = 0;
+  bit release_counted = 1;
+  longint release_edge_ps = 0;
+
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return $rtoi(now_ns * 1000.0 + 0.5);
+  endfunction
+
+  always @(posedge core_rst_n)
+    release_counted = 0;
+
+  // first core_clk edge after the release
+  always @(posedge core_clk)
+    if (!release_counted) begin
+      release_counted = 1;
+      release_seen = 1;
+      release_edge_ps = now_ps();
+    end
+
+  always @(posedge cfg_clk_out)
+    if (cfg_timing) begin
+      longint period_ps;
+      longint interval_ps;
+      longint after_release;
+      bit at_load;
+      period_ps = 2 * core_half_ps;
+      interval_ps = now_ps() - cfg_rise_ps;
+      after_release = (now_ps() - release_edge_ps) / period_ps + 1;
+      at_load = release_seen && core_rst_n && (after_release == 6 || after_release == 7);
+      if (cfg_rises > 0) begin
+        // a run of short intervals fails once and its length is printed where it ends
+        if (interval_ps >= 2 * period_ps && cfg_short_run > 0) begin
+          $display("%0.3f ns: the last %0d intervals of cfg_clk_out were under two core periods",
+                   $realtime, cfg_short_run);
+          cfg_short_run = 0;
+        end
+        if (interval_ps < 2 * period_ps) begin
+          if (cfg_short_run == 0)
+            fail($sformatf("cfg_clk_out rose %0d ps after its last rise, under two core periods (%0d ps)",
+                           interval_ps, 2 * period_ps), $realtime);
+          cfg_short_run++;
+        end else if (interval_ps > 3 * period_ps)
+          fail($sformatf("cfg_clk_out rose %0d ps after its last rise, over three core periods (%0d ps)",
+                         interval_ps, 3 * period_ps), $realtime);
+        else if (interval_ps > 2 * period_ps && !at_load)
+          fail($sformatf("cfg_clk_out rose %0d ps after its last rise, at no phase load", interval_ps),
+               $realtime);
+        if (interval_ps > 2 * period_ps)
+          cfg_stretched++;
+      end
+      cfg_rises++;
+      cfg_rise_ps = now_ps();
+      cfg_stop_reported = 0;
+    end
+
+  // cfg_clk_out rises only with core_clk, so the falling edge 3.5 periods after a rise finds it stopped
+  always @(negedge core_clk)
+    if (cfg_timing && !cfg_stop_reported && now_ps() - cfg_rise_ps > 3 * 2 * core_half_ps) begin
+      fail($sformatf("cfg_clk_out has not risen for %0d ps", now_ps() - cfg_rise_ps), $realtime);
+      cfg_stop_reported = 1;
+    end
+
   // no control output is unknown once the resets have acted
   ecte_control_check u_control_check (
     .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
     .rail_rx_clk   (rail_rx_clk),
     .rail_tx_clk   (rail_tx_clk),
     .armed         (armed),
@@ -907,6 +983,8 @@ module ecte_tb;
     scoreboard.final_check($realtime);
     tx_reference.final_check($realtime);
     $display("FIGURE cycles %0d", core_edges);
+    if (cfg_timing)
+      $display("cfg_clk_out: %0d rising edges, %0d cycles of three core periods", cfg_rises, cfg_stretched);
     $display("%s: %0d dma_out beats, %0d rebuilt, %0d lost, %0d transmit frames checked", test_name,
              scoreboard.beats_seen, scoreboard.rebuilt_seen, scoreboard.lost_seen, tx_reference.frames_checked);
     if (errors == 0) begin
@@ -2582,6 +2660,87 @@ module ecte_tb;
     check_slots_free();
   endtask
 
+  // A core reset of the minimum length at a random cycle and instant, with a read of CTRL queued
+  // during it behind any accesses still waiting. The first transfer after the reset must be taken at
+  // the sixth or seventh cfg_clk_out edge, and the read must then be answered, within 16 core cycles
+  // for each access in the queue.
+  task automatic random_core_reset(int cycles_max);
+    int id;
+    int ahead;
+    int edges;
+    bit taken;
+    wait_core($urandom_range(cycles_max));
+    #($urandom_range(2 * core_half_ps - 1) / 1000.0);
+    between_edges();
+    core_rst_n = 1'b0;
+    model_core_reset();
+    ahead = u_axil.requests.size() + 1;
+    id = u_axil.post(0, CTRL, 0);
+    hold_reset(32, 16, '1, '1);
+    core_rst_n = 1'b1;
+    edges = 0;
+    taken = 0;
+    while (!taken && edges < 12) begin
+      @(posedge cfg_clk_out);
+      edges++;
+      taken = (axil_arvalid === 1'b1 && axil_arready === 1'b1) ||
+              (axil_awvalid === 1'b1 && axil_awready === 1'b1);
+    end
+    if (!taken)
+      fail("no AXI4-Lite transfer within 12 cfg_clk_out edges after a core reset", $realtime);
+    else if (edges < 6 || edges > 7)
+      fail($sformatf("first AXI4-Lite transfer after a core reset at cfg_clk_out edge %0d", edges),
+           $realtime);
+    repeat (16 * ahead)
+      if (!u_axil.done.exists(id))
+        @(posedge core_clk);
+    if (!u_axil.done.exists(id))
+      fail("read of CTRL after a core reset not answered", $realtime);
+    else if (u_axil.read_data[id] !== 32'h0)
+      fail($sformatf("CTRL reads %h after a core reset", u_axil.read_data[id]), $realtime);
+    trace($sformatf("first transfer after the core reset at cfg_clk_out edge %0d, %0d accesses queued",
+                    edges, ahead), $realtime);
+  endtask
+
+  task automatic test_cfg_clock();
+    timeout_value = 600;
+    phase("every reset together at the minimum length from the start state");
+    start_up();
+
+    phase("core resets at random cycles and instants, idle and in control, dma_in and rail traffic");
+    for (int i = 0; i < 10; i++) begin
+      case (i % 4)
+        0: ;
+        1:
+          for (int k = 0; k < 3; k++)
+            void'(send_dma());
+        2:
+          for (int k = 0; k < 3; k++)
+            send_rx(next_rx_message(), 8'hff, 2);
+        default: begin
+          void'(send_dma());
+          send_rx(next_rx_message(), 8'hff, 2);
+        end
+      endcase
+      // control accesses queued ahead of every reset
+      for (int k = 0; k < 4; k++) begin
+        void'(u_axil.post(0, STATUS, 0));
+        void'(u_axil.post(1, TIMEOUT, timeout_value));
+      end
+      random_core_reset(60);
+      configure();
+      rx_epoch++;
+    end
+
+    phase("traffic after the last reset");
+    for (int i = 0; i < 4; i++) begin
+      send_rx(next_rx_message(), 8'hff, 2);
+      void'(send_dma());
+    end
+    wait_drain();
+    check_counters();
+  endtask
+
   task automatic test_fourstate();
     bit [31:0] value;
     start_up(0, 0, 0);
@@ -2615,6 +2774,8 @@ module ecte_tb;
     int seed;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    // both runs start the design from random two-state values, so the divider has a phase from time zero
+    cfg_timing = (test_name == "cfg_clock" || test_name == "core_reset");
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     start_values();
@@ -2635,6 +2796,7 @@ module ecte_tb;
       "review": test_review();
       "protocol": test_protocol();
       "registers": test_registers();
+      "cfg_clock": test_cfg_clock();
       "fourstate": test_fourstate();
       default: fail($sformatf("unknown test %s", test_name), $realtime);
     endcase

@@ -23,6 +23,7 @@ module clock_reset (
 );
 
   logic core_rst_sync_n;
+  logic core_rst_sync_d;
   logic cfg_rst_sync_n;
   logic cfg_phase;
 
@@ -33,11 +34,17 @@ module clock_reset (
     .rst_n_out (core_rst_sync_n)
   );
 
-  // The gate stays open while the core reset is asserted, so cfg_clk rises at every core_clk edge
-  // and the cfg synchronizer and every cfg flop get the edges they clear on.
+  // The divider toggles at every core_clk edge, in reset or not, so cfg_clk never rises at two
+  // edges in a row and keeps running at half rate through a core reset. It has no reset of its own:
+  // its phase is set to 0 at the edge after the core reset releases, which can only stretch one cfg
+  // cycle, and which gives the four-state simulation a known phase.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n)
-      cfg_phase <= 1'b1;
+    core_rst_sync_d <= core_rst_sync_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_sync_n && !core_rst_sync_d)
+      cfg_phase <= 1'b0;
     else
       cfg_phase <= ~cfg_phase;
   end
