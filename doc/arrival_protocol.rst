@@ -246,7 +246,12 @@ A message whose first fragment reaches the tracker after a newer message of the
 same tracker slot has been allocated is discarded without a report. This needs
 one rail to run 16 or more messages ahead of the others for that message. Every
 message is reported exactly once as long as the skew between rails stays below
-16 messages (about 700 ns at the full rate of one message per 61 core cycles).
+16 messages (about 700 ns at the full rate of one message per 61 core cycles)
+and no core reset of the receiving block falls between the arrival of its first
+fragment and its report or the arrival of its last fragment, whichever is later.
+That reset drops without a report the messages whose fragments arrived before it
+and that are not yet returned, and the fragments that arrive after it start new
+messages.
 
 A fragment that arrives more than one timeout after the tracker went idle is
 taken for a new message and reported lost.

@@ -159,8 +159,8 @@ covers them.
      - The tracker's loop is about 760 ps at SS in RVT against 709 ps, and an offset cannot help a
        loop that starts and ends on the same registers.
      - minor
-     - Slot state and grant in separate registers so the grant registers can take an offset, arrival
-       records registered beside the tracker, LVT base with SLVT on the loop within 25%.
+     - Slot state and grant in separate registers, arrival records registered beside the tracker,
+       LVT base with SLVT cells where the loop needs them (within 25%), no scheduled offset.
      - placed timing of the tracker at SS in the trial run of ecte_top
      - the loop misses by 5.9 ps after placement with ideal clocks at commit dcb2087, and every path of the top
        meets setup (+4.7 ps) after the clock tree stage's repair at commit 240d031, with placement parasitics (run records Top

@@ -41,9 +41,9 @@ states that the block is not signed off.
      - constraints by clock and interface
      - func and shift, for each level
    * - skew schedule
-     - offset and path of every scheduled SRAM clock pin or register group, and the routed offset
-       of each at SS
-     - ecte_rail (fragment buffer read clocks), ecte_top (tracker grant registers)
+     - offset and path of every scheduled group of clock pins, and the routed offset of each at SS
+     - ecte_rail (fragment and transmit buffer clocks), ecte_top (SRAM clocks and the partitions'
+       core_clk pins)
 
 The SRAM views of the kit are typical only and carry a 10% derate, so every Liberty arc and every
 figure that rests on an SRAM path is an estimate.
@@ -203,9 +203,9 @@ stitched by location after placement, so their lengths come from the scan insert
 SRAMs are not scanned. In shift mode every clock port runs at 200 MHz and scan_en is 1. scan_en is a
 timed input with its own buffer tree, and it is the test enable of every clock gate except the
 cfg_clk gate. scan_mode must be 1 for the whole test and 0 in functional operation. It holds the
-cfg_clk gate open, so cfg_clk equals core_clk, and it makes every reset synchronizer pass its reset
-input straight through, so the tester controls the resets. During shift every reset input must
-therefore be held high.
+cfg_clk gate open, so cfg_clk equals core_clk, and it holds every reset synchronizer released, so
+the reset inputs have no effect while it is 1. The tester therefore need not hold them high during
+the test.
 
 Reset requirements
 ------------------
@@ -220,6 +220,9 @@ Reset requirements
   AXI4-Lite master must abandon any transaction in progress, for which no response will come.
 * The rail ports accept their first transfer at the fifth or sixth edge of the rail clock after the
   reset input rises, and the DMA and AXI4-Lite ports at the sixth or seventh edge of their clock. rail_rx_ready stays low after a core reset until software sets rx_enable.
+* A rail's clocks may stop while none of the resets is asserted. The rail then stalls and the other
+  rails go on, on transmit once the rail's TX_DISABLE bit is set (section Software bring-up). Every
+  reset needs its clocks running, as stated above.
 
 Software bring-up
 -----------------

@@ -707,7 +707,9 @@ before it sets rx_enable.
 Counters are 32 bits, run on core_clk and saturate at 0xFFFFFFFF. Each counts at most one event per
 core cycle, and every event source gives at most one. RX_GOOD and RX_BAD count when the tracker pops
 the record, so a good frame that is then discarded counts in RX_GOOD and FRAG_DISCARD. MSG_REBUILT
-and MSG_LOST count when the start beat of a message, or its lost beat, is taken on dma_out.
+and MSG_LOST count at the second core_clk edge after the dma_out handshake of the start beat of a
+message or of its lost beat. MSG_SENT and DMA_ERRORS count at the third core_clk edge after the
+dma_in handshake of beat 47 or of the misplaced beat.
 FRAG_DISCARD counts every arrival freed through arr_free. In normal operation the two last fragments
 of a message arrive after its grant and are discarded, so FRAG_DISCARD grows by up to two per
 message.
@@ -799,17 +801,21 @@ message is returned no sooner than TIMEOUT core cycles (the value at its allocat
 trailer of its first fragment was taken at a rail port.
 
 The last finished records are cleared once the tracker has been idle, with no busy slot and no
-record in its arrival registers, for TIMEOUT core cycles. The system must therefore keep every
-frame's delay on its link below TIMEOUT, so that a late fragment reaches the tracker within TIMEOUT
-core cycles of its message's grant. A fragment that comes after the records are cleared is taken as
-a new message and reported lost.
+record in its arrival registers, for TIMEOUT core cycles. With TIMEOUT 0 they are never cleared. The
+idle count is loaded with TIMEOUT in every cycle that is not idle, so a write to TIMEOUT applies
+from the next idle period. The system must keep every frame's delay on its link below TIMEOUT, so
+that a late fragment reaches the tracker within TIMEOUT core cycles of its message's grant. A
+fragment that comes after the records are cleared is taken as a new message and reported lost.
 
 A message whose first fragment reaches the tracker after a newer message of the same slot has been
 allocated is discarded without a report, which is a known limit. Every message is therefore reported
 exactly once, rebuilt or lost, as long as no rail runs 16 or more messages ahead of another (about
 700 ns at the full rate of one message per 61 core cycles), no fragment of an old epoch is still on
-its way when the new epoch's message of the same slot arrives, and late fragments keep to TIMEOUT as
-required above.
+its way when the new epoch's message of the same slot arrives, late fragments keep to TIMEOUT as
+required above, and no core reset of the receiving block falls between the arrival of its first
+fragment and its report or the arrival of its last fragment, whichever is later. That reset drops
+without a report the messages whose fragments arrived before it and that are not yet returned, and
+the fragments that arrive after it start new messages.
 
 The decode control takes a grant at the edge after it has issued the last command of the previous
 one, or at the edge after the grant register loads when it is idle (edge 1 of the latency table). At
@@ -1021,7 +1027,7 @@ Requests that meet
    * - bank switch and a grant
      - the new active_bank holds from the edge A+1 after the CTRL write's handshake. A grant taken
        at A+1 or earlier uses the old bank, a grant taken later the new one. With the egress empty
-       and dma_out_ready high, a grant is taken 10 core cycles before its beat 0
+       and dma_out_ready high, a grant is taken 10 core cycles before its beat 0 is on dma_out
    * - rewrite of the bank that was just switched off
      - safe from the B response of the switch, because every message taken with the old bank has
        read its entry by then

@@ -110,7 +110,9 @@ Column k of the floorplan holds rails k and 4+k. The tracker, the coefficient ba
 control sit at the east end of the spine, next to column 3. Commands and coefficients travel west
 with the reduction, one column per cycle, so each column's products join the XOR chain in the cycle
 in which the chain passes it. The table counts core_clk edges from the grant register (edge 0), for
-row 0 of a message with the egress empty and dma_out_ready high.
+row 0 of a message with the egress empty and dma_out_ready high. Each edge is the one at which the
+stage's register takes its value, so beat 0 is on dma_out after edge 11 and is taken at edge 12 at
+the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -578,23 +580,28 @@ output. Each rail clock goes from its port through one buffer beside the partiti
 at SS, and the partition's tree gives the other 355 ps of the 380 ps target. Skew beyond
 the scheduled offsets stays within 60 ps in a partition and 120 ps for core_clk across levels.
 
-The skew schedule gives chosen clock pins a planned offset from the tree's mean. It covers two groups:
+The skew schedule gives chosen clock pins a planned offset from the mean register latency of their
+clock. It holds these groups:
 
-* The fragment buffer's read clock pins. The SRAM's inputs need 50 ps of hold and its read data
-  arrives 218 ps after the clock. An early read clock gives hold margin at the address and enable
-  pins at FF and more time to the read-data path into the word register at SS, at the cost of the
-  address path's setup. The offset is the largest that keeps the address path's slack at SS
-  positive.
-* The tracker's grant registers. The tracker's bitmap update, complete-or-timeout test and grant
-  form one core cycle. An offset cannot help a path that starts and ends on the same registers, so
-  the tracker keeps its slot state and its grant in separate registers, registers the arrival records
-  beside itself and gives the grant registers a late offset, taken from the slack of the grant to
-  job register path.
+* In each partition, the read and write clock pins of the fragment buffer and of the transmit
+  buffer, all early. Every SRAM input needs 50 ps of hold at every corner, while a register launching
+  from the same tree gives little more than its clock-to-output delay at FF, so the early clocks give
+  the SRAM inputs their hold.
+* In the top, the clock pins of its 27 SRAMs (the stripe buffer's read and write clocks, the
+  coefficient banks' read clocks on core_clk and write clocks on cfg_clk, and the descriptor RAM's
+  clock), all early for the same reason.
+* Each partition's core_clk pin, early by the partition's own mean register latency, so that the
+  partition's registers have an offset of 0 across the levels.
 
-The offsets are set from the placed timing of the trial run of each level. The written schedule
-gives each group its offset and the path that needs it, and the routed trees must match it within
-15 ps at SS. The offsets and the cross-partition paths press on fast-corner hold, and hold buffers
-must stay under 7% of the cell area at each level.
+No register group has an offset. The tracker's bitmap update, complete-or-timeout test and grant form
+one core cycle that starts and ends on the same registers, where an offset cannot help. The loop meets
+setup without one, because the tracker keeps its slot state and its grant in separate registers,
+registers the arrival records beside itself and uses SLVT cells where the loop needs them.
+
+The offsets are set from the placed timing of the trial run of each level. The written schedules
+(ecte_rail skew schedule, ecte_top skew schedule) give each group its offset and the path that needs
+it, and the routed trees must match them within 15 ps at SS. The offsets and the cross-partition paths
+press on fast-corner hold, and hold buffers must stay under 7% of the cell area at each level.
 
 Threshold voltages
 ------------------
