@@ -72,6 +72,20 @@ foreach register [registers_matching {^u_clock_reset\.u_(core|cfg)_reset\.}] {
   pin $register [expr {round($reset_x * $dbu)}] [expr {round($reset_y * $dbu)}]
 }
 
+# The cfg clock gate and the registers of its enable stand beside them. The gate's clock pin comes early
+# in the core_clk tree, because the cfg tree behind it needs the time, so the enable, launched from a leaf,
+# has only what the period leaves after the difference. Left free, the enable registers follow the gated
+# clock's far loads as if it were data.
+set gate_y [expr {$reset_y + 3.0}]
+foreach inst [$block getInsts] {
+  if {[string match u_clock_reset.u_cfg_gate.* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    pin $inst [expr {round($reset_x * $dbu)}] [expr {round($gate_y * $dbu)}]
+  }
+}
+foreach register [registers_matching {^u_clock_reset\.(cfg_phase|core_rst_sync_d)\M}] {
+  pin $register [expr {round(($reset_x + 2.0) * $dbu)}] [expr {round($gate_y * $dbu)}]
+}
+
 # The reset copies of the head's units stand just east of the stripe buffer at mid height, within reach
 # of both the synchronizers and every unit of the head. Left free, a copy follows its unit's port
 # registers to the west edge and leaves the synchronizer too far behind.

@@ -15,6 +15,67 @@ while {$calls < 3 && ([route_violations] > 0 || ![design_is_routed])} {
 }
 puts "detailed routing: [route_violations] violations after [expr {$calls + 1}] calls"
 
+# Violations that the calls leave sit at SRAM pins beside supply straps, where the wires around them do
+# not move. Every signal net with a wire within 1 um of a violation is taken up and routed again from its
+# guide, up to four times.
+proc violation_windows {margin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set text [read $report]
+  close $report
+  set windows {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([\d.]+),\s*([\d.]+)\s*\) - \(\s*([\d.]+),\s*([\d.]+)\s*\)} $text] {
+    lappend windows [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
+      [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
+  }
+  return $windows
+}
+
+proc overlaps {box windows} {
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc nets_near {windows} {
+  set found {}
+  set shape [odb::dbShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL" || ![overlaps [$wire getBBox] $windows]} {
+      continue
+    }
+    set shapes [odb::new_dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[overlaps [$shape getBox] $windows]} {
+        lappend found $net
+        break
+      }
+    }
+    odb::delete_dbWireShapeItr $shapes
+  }
+  return $found
+}
+
+set rounds 0
+while {$rounds < 4 && [route_violations] > 0} {
+  set nets [nets_near [violation_windows 1.0]]
+  puts "detailed routing left [route_violations] violations; [llength $nets] nets within 1 um of them are routed again"
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route {*}$::all_args
+  incr rounds
+}
+if {$rounds > 0} {
+  puts "detailed routing: [route_violations] violations after [expr {$calls + 1}] calls and $rounds rounds of rerouting"
+}
+
 # repair on extracted parasitics
 # The tree's skew grows from the tree stage to the routed wires (87 ps at FF against 47 ps), so hold and
 # setup are repaired again on the clean route, with each round routed and extracted anew, and with the
