@@ -22,6 +22,13 @@ checks_ecte_top_LEFS = $(floorplan_ecte_top_LEFS)
 checks_ecte_top_PARTITION_LAYOUT = $(checks_ecte_rail_LAYOUT)
 checks_ecte_top_PARTITION_CHAINS = $(checks_ecte_rail_CHAINS)
 
+# cell models: the kit models its RVT cells only, and the other flavors are the same cells under their own
+# names; the primitives stand once, and the cells that tb/models holds come from there
+ASAP7_CELL_MODELS = $(sort $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+OWN_CELL_MODELS = $(sort $(wildcard tb/models/*.v))
+SRAM_MODELS = $(sort $(wildcard rtl/models/*.v))
+CHECK_CELL_MODELS = $(CHECKS_DIR)/cells/primitives.v $(addprefix $(CHECKS_DIR)/cells/cells_,$(addsuffix .v,L R SL))
+
 .PHONY: own-checks check-faults $(foreach check,scan-shift hold-buffers vt-share,$(addprefix $(check)-,$(CHECK_LEVELS)))
 
 own-checks: $(CHECK_CELL_MODELS)
@@ -42,12 +49,6 @@ fi; \
 exit $$status
 endef
 
-# cell models: the kit models its RVT cells only, and the other flavors are the same cells under their own
-# names; the primitives stand once, and the cells that tb/models holds come from there
-ASAP7_CELL_MODELS = $(sort $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
-OWN_CELL_MODELS = $(sort $(wildcard tb/models/*.v))
-SRAM_MODELS = $(sort $(wildcard rtl/models/*.v))
-CHECK_CELL_MODELS = $(CHECKS_DIR)/cells/primitives.v $(addprefix $(CHECKS_DIR)/cells/cells_,$(addsuffix .v,L R SL))
 
 $(CHECKS_DIR)/cells/primitives.v: $(ASAP7_CELL_MODELS)
 	@mkdir -p $(@D)
@@ -198,15 +199,15 @@ timing_libs = $(call corner_libs,$(1),$(2)) $(if $(filter ecte_top,$(2)),$(filte
 checks_ecte_rail_INPUTS = $(checks_ecte_rail_NETLIST) $(checks_ecte_rail_SPEF)
 checks_ecte_top_INPUTS = $(checks_ecte_top_NETLIST) $(checks_ecte_top_SPEF) $(checks_ecte_rail_INPUTS)
 
-# $(call timing_session,LEVEL,MODE,SCRIPT[,PARTITION SPEF]): the top is timed flat, each partition instance with
-# the partition's netlist and parasitics
-timing_session = TIMING_TOP=$(1) TIMING_MODE=$(2) TIMING_SDC=constraints/$(1).$(2).sdc \
-  TIMING_LIBS_SLOW='$(call timing_libs,slow,$(1))' TIMING_LIBS_FAST='$(call timing_libs,fast,$(1))' \
-  TIMING_LEFS='$(timing_$(1)_LEFS)' \
+# $(call timing_session,LEVEL,MODE,SCRIPT,CORNERS[,PARTITION SPEF[,SDC]]): the top is timed flat, each partition
+# instance with the partition's netlist and parasitics
+timing_session = TIMING_TOP=$(1) TIMING_MODE=$(2) TIMING_SDC=$(or $(6),constraints/$(1).$(2).sdc) TIMING_CORNERS='$(4)' \
+  TIMING_LIBS_SLOW='$(call timing_libs,slow,$(1))' TIMING_LIBS_TYP='$(call timing_libs,typ,$(1))' \
+  TIMING_LIBS_FAST='$(call timing_libs,fast,$(1))' TIMING_LEFS='$(timing_$(1)_LEFS)' \
   $(if $(filter ecte_top,$(1)),TIMING_NETLISTS='$(checks_ecte_top_NETLIST) $(checks_ecte_rail_NETLIST)' \
     TIMING_SPEF='$(checks_ecte_top_SPEF)' TIMING_PARTITIONS='$(PARTITION_INSTANCES)' \
-    TIMING_PARTITION_SPEF=$(or $(4),$(checks_ecte_rail_SPEF)) TIMING_PARTITION_SDC=constraints/ecte_rail.$(2).sdc,\
-    TIMING_NETLISTS=$(checks_ecte_rail_NETLIST) TIMING_SPEF=$(or $(4),$(checks_ecte_rail_SPEF))) \
+    TIMING_PARTITION_SPEF=$(or $(5),$(checks_ecte_rail_SPEF)) TIMING_PARTITION_SDC=constraints/ecte_rail.$(2).sdc,\
+    TIMING_NETLISTS=$(checks_ecte_rail_NETLIST) TIMING_SPEF=$(or $(5),$(checks_ecte_rail_SPEF))) \
   timeout $(FLAT_TIMEOUT) $(CHECKS_TIMER) -exit -no_init -threads $(CHECKS_THREADS) $(3)
 
 # $(call routed_inputs,VERDICT,LEVEL): a missing routed result fails the check by name
@@ -215,12 +216,14 @@ routed_inputs = for input in $(checks_$(2)_INPUTS); do \
       echo "$(1) FAIL $(2): no routed layout, $$input is missing"; exit 1; }; \
   done
 
-# clock latency of every register and SRAM clock pin at SS and FF, from the level's clock ports
+# clock latency of every register, SRAM and partition clock pin at SS and FF, from the level's clock ports
+LATENCY_CORNERS = slow fast
 define latency_rules
 $(checks_$(1)_DIR)/clock_latency.txt: $(checks_$(1)_INPUTS) constraints/$(1).func.sdc checks/clock_latency.tcl \
     checks/latency_table.tcl checks/timing_session.tcl $(call timing_libs,slow,$(1)) $(call timing_libs,fast,$(1))
 	@mkdir -p $$(@D)
-	@LATENCY_TABLE=$$@ $$(call timing_session,$(1),func,checks/clock_latency.tcl) > $$(@D)/clock_latency.log 2>&1 \
+	@LATENCY_TABLE=$$@ $$(call timing_session,$(1),func,checks/clock_latency.tcl,$(LATENCY_CORNERS)) \
+	  > $$(@D)/clock_latency.log 2>&1 \
 	  || { echo "FAIL latency      no latency table, see $$(@D)/clock_latency.log"; \
 	    grep -E '^(Error|\[ERROR)' $$(@D)/clock_latency.log | head -3; exit 1; }
 endef
@@ -254,12 +257,14 @@ $(addprefix skew-schedule-,$(CHECK_LEVELS)): skew-schedule-%:
 	$(call clock_check,SKEW SCHEDULE,$*,$(checks_$*_DIR)/skew_schedule.log,schedule --schedule $(checks_$*_SCHEDULE) \
 	  --tolerance $(SCHEDULE_TOLERANCE) $(schedule_$*_EXCLUDE))
 
-# setup at SS and hold at FF in both modes, flat
+# setup at SS and hold at SS, TT and FF in both modes, flat; the SRAM views are typical at every corner
+FLAT_CORNERS = slow typ fast
 flat-timing-ecte_top: $(sort $(ecte_top_SRAM_LIBS) $(ecte_rail_SRAM_LIBS))
 	@$(call routed_inputs,FLAT TIMING,ecte_top); mkdir -p $(checks_ecte_top_DIR); status=0; \
 	$(foreach mode,func shift,( $(call own_check,FLAT TIMING,ecte_top/$(mode),$(checks_ecte_top_DIR)/flat_timing_$(mode).log,\
-	  $(call timing_session,ecte_top,$(mode),checks/flat_timing.tcl)) ) || status=1;) \
-	echo "FLAT TIMING $$(test $$status -eq 0 && echo PASS || echo FAIL) ecte_top: func and shift, $(checks_ecte_top_NETLIST)"; \
+	  $(call timing_session,ecte_top,$(mode),checks/flat_timing.tcl,$(FLAT_CORNERS))) ) || status=1;) \
+	echo "FLAT TIMING $$(test $$status -eq 0 && echo PASS || echo FAIL) ecte_top: setup at SS and hold at SS, TT and FF in" \
+	  "func and shift, $(checks_ecte_top_NETLIST)"; \
 	exit $$status
 
 ir-shares:
@@ -301,7 +306,10 @@ level_case = $(PYTHON) checks/clock_targets.py levels --table $(1) --level ecte_
 rail_case = $(MAKE) --no-print-directory checks_ecte_rail_SPEF=$(FAULTS_DIR)/$(1)/final.spef \
   checks_ecte_rail_DIR=$(FAULTS_DIR)/$(1) $(2)
 scale_case = $(PYTHON) tests/cases/spef_scale.py $(checks_ecte_rail_SPEF) $(FAULTS_DIR)/$(1)/final.spef $(2)
-flat_case = $(call timing_session,ecte_rail,func,checks/flat_timing.tcl,$(1))
+flat_case = $(call timing_session,ecte_rail,func,checks/flat_timing.tcl,$(FLAT_CORNERS),$(1),$(2))
+schedule_case = $(PYTHON) checks/clock_targets.py schedule --table $(1) --level ecte_top --schedule $(2) \
+  --tolerance $(SCHEDULE_TOLERANCE) $(schedule_ecte_top_EXCLUDE)
+PIN_TABLE = tests/cases/schedule_top_close.txt
 
 # $(call fault_case,CASE,VERDICT ITEM,COMMAND)
 define fault_case
@@ -328,6 +336,19 @@ own-signoff-faults: $(ecte_rail_SRAM_LIBS)
 	  $(PYTHON) tests/cases/schedule_offset.py $(checks_ecte_rail_SCHEDULE) $(FAULTS_DIR)/skew_schedule_moved/schedule.rst \
 	    --group 'fragment buffer read clocks' --by -20 && \
 	  $(MAKE) --no-print-directory checks_ecte_rail_SCHEDULE=$(FAULTS_DIR)/skew_schedule_moved/schedule.rst skew-schedule-ecte_rail) \
+	$(call fault_case,skew_schedule_pin_moved,FAIL schedule/u_rail0/core_clk,\
+	  $(PYTHON) tests/cases/schedule_offset.py $(checks_ecte_top_SCHEDULE) $(FAULTS_DIR)/skew_schedule_pin_moved/schedule.rst \
+	    --group '``core_clk`` of the eight partitions' --by 40 && \
+	  $(call schedule_case,$(PIN_TABLE),$(FAULTS_DIR)/skew_schedule_pin_moved/schedule.rst)) \
+	$(call fault_case,skew_schedule_pin_close,PASS schedule/u_rail0/core_clk,\
+	  $(call schedule_case,$(PIN_TABLE),$(checks_ecte_top_SCHEDULE))) \
+	$(call fault_case,skew_schedule_pin_missing,FAIL schedule/core_clk/partitions,\
+	  grep -v '^partition core_clk .* u_rail5/core_clk ' $(PIN_TABLE) > $(FAULTS_DIR)/skew_schedule_pin_missing/table.txt && \
+	  $(call schedule_case,$(FAULTS_DIR)/skew_schedule_pin_missing/table.txt,$(checks_ecte_top_SCHEDULE))) \
+	$(call fault_case,skew_schedule_unreadable,FAIL input,\
+	  sed 's/^\( *- pin offset\) at SS$$/\1/' $(checks_ecte_top_SCHEDULE) > $(FAULTS_DIR)/skew_schedule_unreadable/schedule.rst && \
+	  ! cmp -s $(checks_ecte_top_SCHEDULE) $(FAULTS_DIR)/skew_schedule_unreadable/schedule.rst && \
+	  $(call schedule_case,$(PIN_TABLE),$(FAULTS_DIR)/skew_schedule_unreadable/schedule.rst)) \
 	$(call fault_case,level_skew_apart,FAIL levels/core_clk,$(call level_case,tests/cases/level_skew_apart.txt)) \
 	$(call fault_case,level_skew_close,PASS levels/core_clk,$(call level_case,tests/cases/level_skew_close.txt)) \
 	$(call fault_case,ir_shares_over,FAIL ir/sum/VSS,$(call ir_case,tests/cases/ir_shares/ecte_top_over.json)) \
@@ -341,6 +362,11 @@ own-signoff-faults: $(ecte_rail_SRAM_LIBS)
 	$(call fault_case,flat_timing_slow_wires,FAIL setup/func/slow/all,\
 	  $(call scale_case,flat_timing_slow_wires,--factor 4) && \
 	  $(call flat_case,$(FAULTS_DIR)/flat_timing_slow_wires/final.spef)) \
+	$(call fault_case,flat_timing_hold_margin,FAIL hold/func/typ/all,\
+	  sed 's/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold 80 /' constraints/ecte_rail.func.sdc \
+	    > $(FAULTS_DIR)/flat_timing_hold_margin/ecte_rail.func.sdc && \
+	  grep -q '^set_clock_uncertainty -hold 80 ' $(FAULTS_DIR)/flat_timing_hold_margin/ecte_rail.func.sdc && \
+	  $(call flat_case,$(checks_ecte_rail_SPEF),$(FAULTS_DIR)/flat_timing_hold_margin/ecte_rail.func.sdc)) \
 	$(call fault_case,flat_timing_partition,PASS setup/func/slow/all,$(call flat_case,$(checks_ecte_rail_SPEF))) \
-	echo "OWN SIGNOFF FAULTS $$(test $$failed -eq 0 && echo PASS || echo FAIL): 11 cases"; \
+	echo "OWN SIGNOFF FAULTS $$(test $$failed -eq 0 && echo PASS || echo FAIL): 16 cases"; \
 	exit $$failed

@@ -13,7 +13,7 @@ class CheckError(Exception):
 
 
 def read_table(path):
-    """latency rows of checks/clock_latency.tcl: kind, clock, corner, latency (ps), pin, master"""
+    """latency rows of checks/latency_table.tcl: kind, clock, corner, latency (ps), pin, master"""
     if not Path(path).is_file():
         raise CheckError(f"latency table {path} is missing")
     rows = []
@@ -25,7 +25,7 @@ def read_table(path):
             ended = True
             continue
         fields = line.split()
-        if len(fields) != 6 or fields[0] not in ("register", "sram") or ended:
+        if len(fields) != 6 or fields[0] not in ("register", "sram", "partition") or ended:
             raise CheckError(f"{path}:{number}: cannot parse '{line}'")
         try:
             latency = float(fields[3])
@@ -66,41 +66,66 @@ def rst_list_tables(text):
     return tables
 
 
+NUMBERS = {"one": 1, "two": 2, "three": 3, "four": 4, "five": 5, "six": 6, "seven": 7, "eight": 8,
+           "nine": 9, "ten": 10, "eleven": 11, "twelve": 12}
+
+
 def read_schedule(path):
-    """scheduled SRAM groups: name, clock pin, SRAM size, pin count, clock and offset at SS (ps)"""
+    """scheduled groups of every table with an offset column: SRAM clock pins by pin name and SRAM size,
+    or partition clock pins by pin name; each with its pin count, clock and offset at SS (ps)"""
     if not Path(path).is_file():
         raise CheckError(f"skew schedule {path} is missing")
     tables = [table for table in rst_list_tables(Path(path).read_text())
-              if table and "offset at SS" in table[0]]
-    if len(tables) != 1:
-        raise CheckError(f"{path} has {len(tables)} tables with an 'offset at SS' column, not one")
-    header, *rows = tables[0]
-    try:
-        columns = {name: header.index(name) for name in ("group", "pins", "clock", "offset at SS")}
-    except ValueError:
-        raise CheckError(f"{path}: the schedule's header '{' | '.join(header)}' lacks group, pins, clock or offset")
+              if table and any("offset" in cell for cell in table[0])]
+    if not tables:
+        raise CheckError(f"{path} has no table with an offset column")
     groups = []
-    for row in rows:
-        if len(row) != len(header):
-            raise CheckError(f"{path}: row '{row[0]}' has {len(row)} cells, the header {len(header)}")
-        name = row[columns["group"]]
-        pin = re.search(r"``(\w+)``", name)
-        size = re.search(r"\b(\d+x\d+)\b", name)
-        offset = re.fullmatch(r"([-+]?\d+(?:\.\d+)?) ps", row[columns["offset at SS"]])
-        count = re.fullmatch(r"\d+", row[columns["pins"]])
-        if not (pin and size and offset and count):
-            raise CheckError(f"{path}: cannot read the SRAM pin, size, pin count or offset of '{name}'")
-        groups.append({"name": re.sub(r"\s*\(.*", "", name), "pin": pin.group(1), "size": size.group(1),
-                       "count": int(count.group()), "clock": row[columns["clock"]],
-                       "offset": float(offset.group(1))})
+    for header, *rows in tables:
+        offset_columns = [index for index, cell in enumerate(header) if re.fullmatch(r"(\w+ )?offset at SS", cell)]
+        if len(offset_columns) != 1 or "clock" not in header or "pins" not in header:
+            raise CheckError(f"{path}: cannot read the schedule table '{' | '.join(header)}', which needs a pins "
+                             f"and a clock column and one offset at SS")
+
+        # a table of SRAM groups names each group and counts its pins; a table of partition pins names
+        # the pins in its first column and gives their count in words
+        name_column = header.index("group") if "group" in header else header.index("pins")
+        for row in rows:
+            if len(row) != len(header):
+                raise CheckError(f"{path}: row '{row[0]}' has {len(row)} cells, the header {len(header)}")
+            name = row[name_column]
+            pin = re.search(r"``(\w+)``", name)
+            offset = re.fullmatch(r"([-+]?\d+(?:\.\d+)?) ps", row[offset_columns[0]])
+            size = re.search(r"\b(\d+x\d+)\b", name)
+            partitions = re.search(r"\bof the (\w+) partitions\b", name)
+            if name_column != header.index("pins"):
+                count = re.fullmatch(r"\d+", row[header.index("pins")])
+                count = int(count.group()) if count else None
+            elif partitions:
+                word = partitions.group(1)
+                count = int(word) if word.isdigit() else NUMBERS.get(word)
+            else:
+                count = None
+            if size and not partitions:
+                kind = "sram"
+            elif partitions and not size:
+                kind = "partition"
+            else:
+                kind = None
+            if not (pin and offset and count and kind):
+                raise CheckError(f"{path}: cannot read the clock pin, SRAM size or partitions, pin count or offset "
+                                 f"of '{name}'")
+            groups.append({"kind": kind, "name": re.sub(r"\s*\(.*", "", name), "pin": pin.group(1),
+                           "size": size.group(1) if size else None, "count": count,
+                           "clock": row[header.index("clock")], "offset": float(offset.group(1))})
     if not groups:
         raise CheckError(f"{path}: the schedule lists no group")
     return groups
 
 
 def group_pins(group, rows):
-    return [row for row in rows if row["kind"] == "sram" and row["clock"] == group["clock"]
-            and row["pin"].rsplit("/", 1)[-1] == group["pin"] and row["master"].endswith(group["size"])]
+    return [row for row in rows if row["kind"] == group["kind"] and row["clock"] == group["clock"]
+            and row["pin"].rsplit("/", 1)[-1] == group["pin"]
+            and (group["kind"] != "sram" or row["master"].endswith(group["size"]))]
 
 
 def register_means(rows):
@@ -150,7 +175,7 @@ def insertion(args):
 
 def skew(args):
     rows = [row for row in read_table(args.table) if row["corner"] == CORNER]
-    groups = read_schedule(args.schedule) if args.schedule else []
+    groups = [group for group in read_schedule(args.schedule) if group["kind"] == "sram"] if args.schedule else []
     offsets = {}
     for group in groups:
         for row in group_pins(group, rows):
@@ -202,33 +227,51 @@ def levels(args):
 
 
 def schedule(args):
-    rows = [row for row in read_table(args.table) if row["corner"] == CORNER
-            and not any(fnmatch.fnmatchcase(row["pin"], pattern + "/*") for pattern in args.exclude)]
+    # the excluded instances' own registers and SRAMs belong to their level's schedule, but a partition's
+    # clock pin is the top's
+    rows = [row for row in read_table(args.table) if row["corner"] == CORNER and (row["kind"] == "partition"
+            or not any(fnmatch.fnmatchcase(row["pin"], pattern + "/*") for pattern in args.exclude))]
     groups = read_schedule(args.schedule)
     means = register_means(rows)
     results = []
     claimed = set()
     for group in groups:
-        item = f"schedule/{group['pin']}/{group['size']}"
+        if group["kind"] == "sram":
+            item = f"schedule/{group['pin']}/{group['size']}"
+            holders = f"{group['size']} SRAMs"
+        else:
+            item = f"schedule/{group['pin']}/partitions"
+            holders = "partitions"
         pins = group_pins(group, rows)
         claimed.update(row["pin"] for row in pins)
         if group["clock"] not in means:
             results.append(("FAIL", item, f"{group['name']}: no register of {group['clock']} to measure from"))
             continue
         if len(pins) != group["count"]:
-            results.append(("FAIL", item, f"{group['name']}: {len(pins)} {group['pin']} pins of {group['size']} "
-                            f"SRAMs on {group['clock']} in the layout, the schedule lists {group['count']}"))
+            results.append(("FAIL", item, f"{group['name']}: {len(pins)} {group['pin']} pins of {holders} "
+                            f"on {group['clock']} in the layout, the schedule lists {group['count']}"))
             continue
-        routed = [row["latency"] - means[group["clock"]] for row in pins]
-        worst = max(routed, key=lambda offset: abs(offset - group["offset"]))
-        verdict = "PASS" if abs(worst - group["offset"]) <= args.tolerance else "FAIL"
-        results.append((verdict, item, f"{group['name']}: routed {min(routed):+.1f} to {max(routed):+.1f} ps, "
-                        f"scheduled {group['offset']:+g} ps, worst {worst - group['offset']:+.1f} ps off "
-                        f"(within {args.tolerance:g}) at SS"))
-    others = sorted({row["pin"] for row in rows if row["kind"] == "sram"} - claimed)
-    if others:
-        results.append(("INFO", "schedule/unscheduled", f"{len(others)} SRAM clock pins in no group, "
-                        f"such as {others[0]}"))
+        if group["kind"] == "sram":
+            routed = [row["latency"] - means[group["clock"]] for row in pins]
+            worst = max(routed, key=lambda offset: abs(offset - group["offset"]))
+            verdict = "PASS" if abs(worst - group["offset"]) <= args.tolerance else "FAIL"
+            results.append((verdict, item, f"{group['name']}: routed {min(routed):+.1f} to {max(routed):+.1f} ps, "
+                            f"scheduled {group['offset']:+g} ps, worst {worst - group['offset']:+.1f} ps off "
+                            f"(within {args.tolerance:g}) at SS"))
+            continue
+
+        # each partition pin is judged on its own against the top's register mean
+        mean = means[group["clock"]]
+        for row in sorted(pins, key=lambda row: row["pin"]):
+            routed = row["latency"] - mean
+            verdict = "PASS" if abs(routed - group["offset"]) <= args.tolerance else "FAIL"
+            results.append((verdict, f"schedule/{row['pin']}", f"latency {row['latency']:.1f} ps, top register "
+                            f"mean {mean:.1f} ps, routed {routed:+.1f} ps, scheduled {group['offset']:+g} ps, "
+                            f"{routed - group['offset']:+.1f} ps off (within {args.tolerance:g}) at SS"))
+    for kind, text in (("sram", "SRAM clock pins"), ("partition", "partition clock pins")):
+        others = sorted({row["pin"] for row in rows if row["kind"] == kind} - claimed)
+        if others:
+            results.append(("INFO", "schedule/unscheduled", f"{len(others)} {text} in no group, such as {others[0]}"))
     return report(results, "SKEW SCHEDULE", args.level, f"{len(groups)} groups of {args.schedule} against "
                   f"{args.table}")
 

@@ -1,9 +1,11 @@
+set start [clock milliseconds]
 source [file join [file dirname [info script]] timing_session.tcl]
+set loaded [clock milliseconds]
 
 set mode $::env(TIMING_MODE)
 set failures 0
 
-# worst and total negative slack of each path group: setup at SS, hold at FF
+# worst and total negative slack of each path group
 proc judge_group {check corner group} {
   global mode failures
   set delay [expr {$check eq "setup" ? "max" : "min"}]
@@ -26,8 +28,17 @@ proc judge_group {check corner group} {
     [get_full_name [get_property $path endpoint]]]
 }
 
+# setup at SS, hold at every corner; a corner that the session lacks fails the run rather than going untimed
+set checks {setup slow hold slow hold typ hold fast}
+set scenes [lmap scene [sta::scenes] {$scene name}]
+foreach {check corner} $checks {
+  if {$corner ni $scenes} {
+    error "the session has no $corner corner, only $scenes, so $check at $corner cannot be timed"
+  }
+}
+
 set groups [lsort [sta::path_group_names]]
-foreach {check corner} {setup slow hold fast} {
+foreach {check corner} $checks {
   foreach group $groups {
     judge_group $check $corner $group
   }
@@ -42,6 +53,9 @@ foreach {check corner} {setup slow hold fast} {
 }
 
 report_parasitic_annotation
+set done [clock milliseconds]
+puts [format "INFO time %-29s %.0f s to load the design, %.0f s to time it, %.0f s in all" $mode \
+  [expr {($loaded - $start) / 1000.0}] [expr {($done - $loaded) / 1000.0}] [expr {($done - $start) / 1000.0}]]
 
-puts "FLAT TIMING [expr {$failures ? "FAIL" : "PASS"}] $::env(TIMING_TOP)/$mode: setup at SS and hold at FF, flat, $::env(TIMING_NETLISTS)"
+puts "FLAT TIMING [expr {$failures ? "FAIL" : "PASS"}] $::env(TIMING_TOP)/$mode: setup at SS, hold at SS, TT and FF, flat, $::env(TIMING_NETLISTS)"
 exit [expr {$failures ? 1 : 0}]

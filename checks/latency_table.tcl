@@ -65,6 +65,31 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+
+# The partitions' clock pins are hierarchical pins of the flat session. Their arrival is that of the pin's
+# node in the joined parasitics, the point where the top's wire ends at the partition's boundary.
+foreach instance $partitions {
+  set cell [get_cells $instance]
+  if {[llength $cell] != 1} {
+    error "partition instance $instance is not in the netlist"
+  }
+  set master [get_property $cell ref_name]
+  set clock_pins 0
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    foreach clock [lmap clock [get_property $pin clocks] {get_name $clock}] {
+      incr clock_pins
+      foreach corner {slow fast} {
+        set latency [pin_latency $pin $clock $corner]
+        if {$latency eq ""} {
+          lappend missing [get_full_name $pin]
+          continue
+        }
+        puts $table [format "partition %s %s %.2f %s %s" $clock $corner $latency [get_full_name $pin] $master]
+      }
+    }
+  }
+  puts "INFO partition  $instance: $clock_pins clock pins"
+}
 puts $table "end"
 close $table
 

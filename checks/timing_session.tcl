@@ -1,5 +1,7 @@
-define_corners slow fast
-foreach corner {slow fast} {
+# the corners that the caller times, each with its own libraries (slow, typ, fast)
+set corners $::env(TIMING_CORNERS)
+define_corners {*}$corners
+foreach corner $corners {
   foreach lib $::env(TIMING_LIBS_[string toupper $corner]) {
     read_liberty -corner $corner $lib
   }
@@ -56,10 +58,10 @@ if {[llength $partitions]} {
   }
 }
 
-# Parasitics: one extraction serves both corners, read for each corner on its own because a file read
+# Parasitics: one extraction serves every corner, read for each corner on its own because a file read
 # once for all corners left fast-corner hold a few picoseconds off.
 set spef_count 0
-foreach corner {slow fast} {
+foreach corner $corners {
   if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
     read_spef -corner $corner $::env(TIMING_SPEF)
     incr spef_count
