@@ -277,6 +277,17 @@ at hand, and R20 to R23 come from that reading.
      - none needed; the pin order is as the floorplan script writes it
      - hold at FF after the clock tree stage's repair
      - met, +8.1 ps at FF on the extracted route of commit 7e84be3 (run record Top route closure)
+   * - R24
+     - core_rst_n falls between two core_clk edges. The gate enable is held at 1 while the core
+       synchronizer is asserted, so cfg_clk and cfg_clk_out rise at every core_clk edge from then
+       until the synchronizer releases, about 35 edges 709.2 ps apart for a reset of the minimum
+       length, while the AXI4-Lite master runs on cfg_clk_out and the cfg reset copy is timed over a
+       whole cfg period.
+     - serious
+     - the divider toggles at every core_clk edge in reset or not, and its phase is set to 0 once at
+       the release (commit 4c6144b)
+     - ``+test=cfg_clock`` and ``+test=core_reset``, every interval of cfg_clk_out across each reset
+     - met, both fail on the earlier RTL (run record Top configuration clock through a core reset)
 
 Two weaknesses found later by reasoning have no fix. They are stated in the Specification, section
 Known limitations.

@@ -22,8 +22,9 @@ Scheduled offsets
 
 An offset is the clock pin's latency less the mean register latency of the same clock at the same
 corner, with the top's registers as the reference. A negative offset is an early clock. The routed
-figures are those of the final report of the top at commit 18620e3, on the flow's extraction. Every figure that rests on the SRAM views
-is an estimate, because those views are typical only and carry a 10% derate.
+figures are those of the project's skew schedule check on the routed top of commit 47ea543, on the
+flow's extraction. Every figure that rests on the SRAM views is an estimate, because those views are
+typical only and carry a 10% derate.
 
 .. list-table::
    :header-rows: 1
@@ -40,49 +41,41 @@ is an estimate, because those views are typical only and carry a 10% derate.
      - 26
      - core_clk
      - -40 ps
-     - -49.3 to -11.6 ps
-     - -27.7 to +4.2 ps
+     - -50.9 to -18.3 ps
+     - -29.0 to -4.4 ps
      - hold at ``raddr_in`` and ``ren_in`` from the parity encoder's and the decode control's address registers
    * - stripe buffer write clocks (``wclk`` of the 24 128x64)
      - 24
      - core_clk
      - -40 ps
-     - -49.9 to -12.2 ps
-     - -24.4 to +3.6 ps
+     - -51.5 to -18.9 ps
+     - -29.6 to -4.3 ps
      - hold at the write pins from the ingress's row registers
    * - coefficient bank write clocks (``wclk`` of the 2 128x64)
      - 2
      - cfg_clk
      - -40 ps
-     - -71.3 to -69.1 ps
-     - -39.0 to -37.0 ps
+     - -68.4 to -64.7 ps
+     - -38.3 to -36.0 ps
      - hold at the write pins from the control registers
    * - descriptor RAM clock (``clk`` of the 256x32)
      - 1
      - core_clk
      - -40 ps
-     - -47.8 ps
-     - -27.7 ps
+     - -31.5 ps
+     - -17.4 ps
      - hold at its address and write pins from the tracker
 
-The stripe buffer's 48 clock pins lie in four columns of two stacks along the head. After the clock
-tree stage their branches stood -59.7 to -14.9 ps from the mean with placement parasitics. On the
-extracted route they spread over -49.9 to -11.6 ps in the layout of commit 18620e3 (-81.0 to +68.1
-ps in that of commit 9d33d79), because the taps that they hang from are long nets of the register
-tree whose routed delay differs from the estimate by tens of picoseconds, so the routed trees do not
-meet the schedule within 15 ps. The coefficient banks' write clocks lie 30 ps earlier than scheduled
-in the newer layout. The hold at the SRAM pins is met on the extracted
-route with repair buffers instead. On global routes the branches already lie where the routed wires
-keep them (within about 5 ps), so timing them again there was tried: late branches moved to earlier taps
-of the register tree, early ones got delay buffers. The routed clock pins then came within 25 ps of the
-lead (-64.5 to -27.5 ps), but hold on the clean route fell from -21 to -91 ps at SS and its repair took
-7.0% to 7.7% of the top's cell area, against the 7% limit (run record Top sign-off run, on the layout
-of commit 9d33d79). The layout keeps
-the tree described above; trunks of their own for the far groups, as the coefficient write clocks have,
-are the next step. A tree with a branch for each SRAM, taps chosen against lateness
-and delay buffers on early branches, put the routed SRAM clocks 53 to 81 ps ahead of the registers and
-took the hold buffers to 7.28% of the area, so it was withdrawn (run record Top feed points and clock
-branches).
+The stripe buffer's 48 clock pins lie in four columns of two stacks along the head. On the extracted
+route they spread over -51.5 to -18.3 ps, because the taps that they hang from are long nets of the
+register tree whose routed delay differs from the estimate by tens of picoseconds, so the routed trees do
+not meet the schedule within 15 ps. The coefficient banks' write clocks lie 25 to 28 ps earlier than
+scheduled. The hold at the SRAM pins is met on the extracted route with repair buffers instead. Timing
+the branches again on global routes (late branches moved to earlier taps, delay buffers on early ones)
+brought the routed pins within 25 ps of each other, but took the hold repair to 7.0% to 7.7% of the top's
+cell area (run record Top sign-off run), and a tree with a branch for each SRAM put the routed SRAM clocks
+53 to 81 ps ahead of the registers at 7.28% (run record Top feed points and clock branches). Trunks of
+their own for the far groups, as the coefficient write clocks have, are the next step.
 
 Partition clock pins
 --------------------
@@ -101,7 +94,13 @@ mean register latency, so its registers have an offset of 0 ps across the levels
    * - ``core_clk`` of the eight partitions
      - core_clk
      - -241.0 ps
-     - -292.2 to -250.8 ps
+     - -278.1 to -243.3 ps
+
+The tree stage matches each trunk to its target within 12 ps with placement parasitics (397.4 to 420.3
+ps against 409.0 ps at SS). The long trunks come out up to 26 ps faster on their routed wires, and the
+top's register mean moves 5 ps later, so five of the eight pins lie 16.8 to 37.1 ps earlier than
+scheduled (u_rail3 the furthest) and miss the 15 ps. The partitions' registers then stand up to 37 ps
+ahead of the top's.
 
 The rail clock pins have no scheduled offset. Their latency is the port buffer's, about 27 ps at SS,
 and the partition's tree gives the rest of the rail clocks' 380 ps target.

@@ -635,10 +635,10 @@ flipped) it reported that all 64 rows of pattern 13 were rebuilt wrong and exite
 RTL freeze
 ----------
 
-The RTL is frozen at commit f384e67, the last commit that changes ``rtl/``. The top's detailed routing
-and its repair on the extracted route called for no further change of the RTL. A later change of the
-RTL needs a reason from a report, a review or a failing test, stated in its commit message and in a
-run record.
+The RTL is frozen at commit 4c6144b, the last commit that changes ``rtl/``. Its one change after the
+first freeze (commit f384e67) is the cfg clock divider in clock_reset, for the reason given in run
+record Top configuration clock through a core reset. A later change of the RTL needs a reason from a
+report, a review or a failing test, stated in its commit message and in a run record.
 
 Known limitations
 -----------------

@@ -439,6 +439,50 @@ and decap.
      - 37
      - 29,947 after the tree stage
      - Top feed points and clock branches
+   * - top, RTL of 65a0818 rebuilt at six threads (the layout of 18620e3 again)
+     - 65a0818
+     - ecte_top
+     - GDS
+     - +9.9 extracted
+     - 0
+     - +8.0 extracted
+     - 1,437
+     - 0
+     - 31,817
+     - Top configuration clock through a core reset
+   * - top, cfg divider running through resets
+     - 4c6144b
+     - ecte_top
+     - GDS, not repaired on the extracted route
+     - -39.7 extracted
+     - -54
+     - -72.9 extracted
+     - 2,241
+     - 3
+     - 30,271
+     - Top configuration clock through a core reset
+   * - the same, clock gate and enable registers pinned
+     - 4c6144b and the pins of 47ea543
+     - ecte_top
+     - detailed route, 58 violations left
+     - -79.8 on global routes
+     - -2,808
+     - -40.8 on global routes
+     - 1,505
+     - 58
+     - 31,031 at global route
+     - Top configuration clock through a core reset
+   * - the same, rerouting rounds after the router's calls
+     - 47ea543
+     - ecte_top
+     - GDS
+     - +5.6 extracted
+     - 0
+     - +8.3 extracted
+     - 1,505
+     - 0
+     - 31,567
+     - Top configuration clock through a core reset
 
 The layout pictures in ``pictures/`` are made by the flow's picture rule
 (``make runs/pictures/LEVEL_STAGE.png``) from the DEF of that stage; they are generated files.
