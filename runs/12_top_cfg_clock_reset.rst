@@ -168,6 +168,34 @@ The project's own checks on the layout of commit 47ea543:
 The placed top, with ideal clocks, reads -124.6 ps on core_clk (TNS -2,745.5 ps, 89 endpoints), against
 -114.5 ps before; the clock tree stage's repair closes it.
 
+Sign-off run
+------------
+
+``signoff run signoff/ecte_top.toml -j 12 --record`` on this layout (excerpt
+``runs/signoff/ecte_top_47ea543.txt``) passed lock, size, design, structure, equivalence, bench,
+coverage, gate-level simulation, rtl, crossings, mutants, placement, grid, power, LVS, macros,
+parasitics, corners and DRC (no rule beyond a stock block's in 351 windows). The IR drop is that of the
+layout of commit 18620e3, whose grid this one keeps. Two misses are new:
+
+::
+
+  fail drop/VDD: 1.8919 % (at most 1.2), 13.2 mV at sram_clock98626 (91.152, 265.41)
+  fail drop/VSS: 2.0393 % (at most 1.2), 14.3 mV at u_coef_table.u_coef_high.u_ram (643.848, 134.544)
+  fail slew/func/SS: 2 pins over; worst rebuffer76195/A 0.3564 ns (at most 0.32), rebuffer78934/A 0.3356 ns
+  fail setup/func/SS: -0.003364 ns (at least 0), dma_in_data[3] to u_host_ingress.beat_data[3]$_DFF_P_/D;
+       49 of 78248 endpoints miss, by 0.07593 ns in all
+
+The flow's final report met both on its own extraction. At the dma_in inputs the command counts the
+budget from a register at 696.4 ps of latency (u_host_egress.gen_entry[1].value[1047]), while the
+capturing ingress registers sit at about 628 ps, and the hold repair put four hold buffers, about 210
+ps, on each input for hold at FF. Both are listed as open with a repair on the routed database as the
+next step. The rail port items failed as on the earlier layouts (transmit outputs up to -231.7 ps,
+receive pins' hold up to -229.9 ps), which the flat timing stands in for. The run was stopped after 2
+hours 40 minutes: its routing check had found 98 markers in the westmost strip of the routed nets read
+back (x under 34.4 um, mostly M5 end-of-line keep-outs) and was checking them again in smaller tiles,
+and its constraint audit had audited shift at SS for 31 minutes, so clocks, sdc, constrained,
+exceptions, levels, goals and the record have no verdict.
+
 What was not run or did not pass
 --------------------------------
 
