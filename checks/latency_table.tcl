@@ -12,6 +12,19 @@ proc master_of {pin} {
   return [expr {$cell eq "" ? "" : [get_name $cell]}]
 }
 
+# one row of the table at SS and FF; a pin without an arrival of its clock goes on the missing list
+proc write_rows {kind pin clock master} {
+  global table missing
+  foreach corner {slow fast} {
+    set latency [pin_latency $pin $clock $corner]
+    if {$latency eq ""} {
+      lappend missing [get_full_name $pin]
+      continue
+    }
+    puts $table [format "%s %s %s %.2f %s %s" $kind $clock $corner $latency [get_full_name $pin] $master]
+  }
+}
+
 # Registers are the edge-triggered cells that a clock reaches. Clock gates and macros are left out, and
 # the SRAMs' clock pins are listed on their own.
 set db [ord::get_db]
@@ -34,14 +47,7 @@ foreach clock $clocks {
       continue
     }
     incr registers
-    foreach corner {slow fast} {
-      set latency [pin_latency $pin $clock $corner]
-      if {$latency eq ""} {
-        lappend missing [get_full_name $pin]
-        continue
-      }
-      puts $table [format "register %s %s %.2f %s %s" $clock $corner $latency [get_full_name $pin] $master]
-    }
+    write_rows register $pin $clock $master
   }
   puts "INFO registers   $clock: $registers"
 }
@@ -53,15 +59,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
   foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
     foreach clock [lmap clock [get_property $pin clocks] {get_name $clock}] {
-      foreach corner {slow fast} {
-        set latency [pin_latency $pin $clock $corner]
-        if {$latency eq ""} {
-          lappend missing [get_full_name $pin]
-          continue
-        }
-        puts $table [format "sram %s %s %.2f %s %s" $clock $corner $latency [get_full_name $pin] \
-          [[$inst getMaster] getName]]
-      }
+      write_rows sram $pin $clock [[$inst getMaster] getName]
     }
   }
 }
@@ -78,14 +76,7 @@ foreach instance $partitions {
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
     foreach clock [lmap clock [get_property $pin clocks] {get_name $clock}] {
       incr clock_pins
-      foreach corner {slow fast} {
-        set latency [pin_latency $pin $clock $corner]
-        if {$latency eq ""} {
-          lappend missing [get_full_name $pin]
-          continue
-        }
-        puts $table [format "partition %s %s %.2f %s %s" $clock $corner $latency [get_full_name $pin] $master]
-      }
+      write_rows partition $pin $clock $master
     }
   }
   puts "INFO partition  $instance: $clock_pins clock pins"
