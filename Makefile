@@ -96,12 +96,13 @@ ci-flow: place-ecte_rail final-ecte_rail place-ecte_top route-ecte_top
 flow-results:
 	$(PYTHON) checks/flow_results.py $(BUILD) signoff/pending
 
-# a fast-corner hold miss and router violations must fail, a listed placement miss and a listed routed
-# level without extracted slack must not
+# a fast-corner hold miss, a pin over the slew limit and router violations must fail, a listed placement
+# miss and a listed routed level without extracted slack must not
 flow-results-faults:
 	@if $(PYTHON) checks/flow_results.py tests/cases/flow_results tests/cases/flow_results/pending \
 	    > $(BUILD)/flow_results_faults.log; then echo "flow results: the damaged reports passed"; exit 1; fi
 	@grep -q "^FAIL  routed-hold-ecte_rail-fast" $(BUILD)/flow_results_faults.log
+	@grep -q "^FAIL  routed-limits-ecte_rail" $(BUILD)/flow_results_faults.log
 	@grep -q "^FAIL  router-drc-ecte_rail" $(BUILD)/flow_results_faults.log
 	@grep -q "^OPEN  placed-setup-ecte_top" $(BUILD)/flow_results_faults.log
 	@grep -q "^OPEN  routed-slack-ecte_top" $(BUILD)/flow_results_faults.log

@@ -50,6 +50,16 @@ for level in ("ecte_rail", "ecte_top"):
         for corner, setup, setup_tns, hold, hold_tns in slacks:
             judge(f"routed-setup-{level}-{corner}", float(setup) < 0, f"setup {setup} ps, TNS {setup_tns} ps")
             judge(f"routed-hold-{level}-{corner}", float(hold) < 0, f"hold {hold} ps, TNS {hold_tns} ps")
+        # the report lists only the pins over Liberty's slew, capacitance and fanout limits, under a heading for each
+        over = []
+        heading = None
+        for line in report.splitlines():
+            if re.match(r"^max (slew|capacitance|fanout)\s*$", line):
+                heading = line.split()[1]
+            elif heading and line.rstrip().endswith("(VIOLATED)"):
+                over.append(f"{line.split()[0]} ({heading} {line.split()[2]})")
+        text = f"{len(over)} pins over the limits" + (f", worst {over[0]}" if over else "")
+        judge(f"routed-limits-{level}", bool(over), text)
     summary = read(level_dir / "route_summary.txt")
     if summary is not None:
         counts = re.findall(r"Number of violations = (\d+)|(\d+) violations are left|^detailed routing: (\d+) violations",

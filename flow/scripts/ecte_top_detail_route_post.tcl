@@ -82,6 +82,22 @@ if {$rounds > 0} {
 # margins that the tree stage's repair kept for sign-off's own extraction. CI's flow ends at the clean
 # route and leaves this repair out (ROUTED_REPAIR = 0).
 if {$::env(ROUTED_REPAIR) && [route_violations] == 0 && [design_is_routed]} {
+  write_db $::env(RESULTS_DIR)/5_2_route_clean.odb
+
+  source $::env(FLOW_SCRIPTS)/ecte_top_clock_report.tcl
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+  # port budgets against the routed tree
+  # Each port budget counts from the register nearest the registers' mean clock arrival, chosen when the
+  # constraints were last read, on the tree stage's estimated wires. On the routed wires that register
+  # came about 10 ps before the mean, and the repair met the host inputs by that much more than sign-off
+  # gives them, so the constraints are read again on the extracted route.
+  set ::clock_tree_built 1
+  read_sdc $::env(ECTE_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+
   source $::env(ROUTED_REPAIR_TCL)
   puts "detailed routing: [route_violations] violations after the repair on the extracted route"
 }

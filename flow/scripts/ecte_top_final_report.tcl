@@ -5,6 +5,11 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# the port budgets against the routed tree, as in the repair on the extracted route
+set ::clock_tree_built 1
+read_sdc $::env(ECTE_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 report_stage_timing "final timing, extracted parasitics, clocks propagated"
 report_clock_latencies "final tree"
 report_cell_shares "final cells"
