@@ -62,16 +62,21 @@ proc nets_near {windows} {
   return $found
 }
 
-set rounds 0
-while {$rounds < 4 && [route_violations] > 0} {
-  set nets [nets_near [violation_windows 1.0]]
-  puts "detailed routing left [route_violations] violations; [llength $nets] nets within 1 um of them are routed again"
-  foreach net $nets {
-    odb::dbWire_destroy [$net getWire]
+proc reroute_near_violations {} {
+  set rounds 0
+  while {$rounds < 4 && [route_violations] > 0} {
+    set nets [nets_near [violation_windows 1.0]]
+    puts "detailed routing left [route_violations] violations; [llength $nets] nets within 1 um of them are routed again"
+    foreach net $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route {*}$::all_args
+    incr rounds
   }
-  detailed_route {*}$::all_args
-  incr rounds
+  return $rounds
 }
+
+set rounds [reroute_near_violations]
 if {$rounds > 0} {
   puts "detailed routing: [route_violations] violations after [expr {$calls + 1}] calls and $rounds rounds of rerouting"
 }
@@ -87,7 +92,7 @@ if {$::env(ROUTED_REPAIR) && [route_violations] == 0 && [design_is_routed]} {
   source $::env(FLOW_SCRIPTS)/ecte_top_clock_report.tcl
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
   # port budgets against the routed tree
   # Each port budget counts from the register nearest the registers' mean clock arrival, chosen when the
@@ -97,6 +102,27 @@ if {$::env(ROUTED_REPAIR) && [route_violations] == 0 && [design_is_routed]} {
   set ::clock_tree_built 1
   read_sdc $::env(ECTE_FLOW_SDC)
   set_propagated_clock [all_clocks]
+
+  source $::env(FLOW_SCRIPTS)/ecte_top_hold_branches.tcl
+  if {[llength $moves] > 0} {
+    global_route -start_incremental
+    foreach move $moves {
+      lassign $move term target
+      set source [$term getNet]
+      $term disconnect
+      $term connect $target
+      foreach net [list $source $target] {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    global_route -end_incremental
+    detailed_route {*}$::all_args
+    reroute_near_violations
+    puts "detailed routing: [route_violations] violations after the hold branches were moved"
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  }
 
   source $::env(ROUTED_REPAIR_TCL)
   puts "detailed routing: [route_violations] violations after the repair on the extracted route"
