@@ -1,14 +1,21 @@
 report_stage_timing "timing on the extracted route, before repair"
 
-# Cures against neighbours' switching at the partitions' pins are left out here, since no limit asks for
-# them: they counted over 2,000 pins among the limit misses of each round, so rounds that mended the slew
-# misses were undone, and 8 pins over the slew limit at SS were left.
-set_signoff_parts -noise_cures 0
-
-repair_routed_timing -setup_margin 5 -hold_margin 8 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+set repair_args [list -setup_margin 5 -hold_margin 8 -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args [list -slew_margin 5] \
-  -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_time_limit 2400]
-
+  -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_time_limit 2400]]
+repair_routed_timing {*}$repair_args
 report_stage_timing "timing on the extracted route, after repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# pins left over the limits
+# The repair also cures nets at the partitions' edges against neighbours' switching, which no limit asks
+# for. It counts over 2,000 such pins among the limit misses of each round, so a round that mends the
+# last slew misses can be undone because that count rose (8 pins over the slew limit at SS were left in
+# the layout of commit 47ea543). A second call without those cures mends what is left. It makes no hold
+# repair: without the cures, its hold repair put 9,308 hold buffers on ends that met hold already and
+# took the hold buffers from 6.2% to 8.1% of the area.
+set_signoff_parts -noise_cures 0
+repair_routed_timing {*}$repair_args -skip_hold
+report_stage_timing "timing on the extracted route, after the repair of the limits"
 report_cell_shares "cells after repair on the extracted route"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
