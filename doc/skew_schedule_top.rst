@@ -22,7 +22,7 @@ Scheduled offsets
 
 An offset is the clock pin's latency less the mean register latency of the same clock at the same
 corner, with the top's registers as the reference. A negative offset is an early clock. The routed
-figures are those of the project's skew schedule check on the routed top of commit 47ea543, on the
+figures are those of the project's skew schedule check on the routed top of commit 5ec02dd, on the
 flow's extraction. Every figure that rests on the SRAM views is an estimate, because those views are
 typical only and carry a 10% derate.
 
@@ -42,7 +42,7 @@ typical only and carry a 10% derate.
      - core_clk
      - -40 ps
      - -50.9 to -18.3 ps
-     - -29.0 to -4.4 ps
+     - -29.0 to -4.3 ps
      - hold at ``raddr_in`` and ``ren_in`` from the parity encoder's and the decode control's address registers
    * - stripe buffer write clocks (``wclk`` of the 24 128x64)
      - 24
@@ -62,8 +62,8 @@ typical only and carry a 10% derate.
      - 1
      - core_clk
      - -40 ps
-     - -31.5 ps
-     - -17.4 ps
+     - -31.6 ps
+     - -17.5 ps
      - hold at its address and write pins from the tracker
 
 The stripe buffer's 48 clock pins lie in four columns of two stacks along the head. On the extracted

@@ -483,6 +483,39 @@ and decap.
      - 0
      - 31,567
      - Top configuration clock through a core reset
+   * - repair without the cures against neighbours' switching, constraints read on estimates
+     - 19522b2 and afd7cc3
+     - ecte_top
+     - GDS
+     - -3.6 extracted
+     - -128
+     - +9.9 extracted
+     - 1,505
+     - 0
+     - 31,614, hold buffers 7.36%
+     - Top repair on the extracted route, judged as sign-off judges it
+   * - constraints read on the extraction, second call for the limits with hold repair
+     - 19522b2 to 45c000f, without the hold branches
+     - ecte_top
+     - GDS
+     - -2.5 extracted
+     - -2.5
+     - +9.9 extracted
+     - 1,505
+     - 0
+     - 31,910, hold buffers 8.11%
+     - Top repair on the extracted route, judged as sign-off judges it
+   * - hold branches moved, second call without hold repair
+     - 5ec02dd
+     - ecte_top
+     - GDS
+     - +6.5 extracted
+     - 0
+     - +8.3 extracted
+     - 1,505
+     - 0
+     - 31,783
+     - Top repair on the extracted route, judged as sign-off judges it
 
 The layout pictures in ``pictures/`` are made by the flow's picture rule
 (``make runs/pictures/LEVEL_STAGE.png``) from the DEF of that stage; they are generated files.
