@@ -96,9 +96,8 @@ if {$::env(ROUTED_REPAIR) && [route_violations] == 0 && [design_is_routed]} {
 
   # port budgets against the routed tree
   # Each port budget counts from the register nearest the registers' mean clock arrival, chosen when the
-  # constraints were last read, on the tree stage's estimated wires. On the routed wires that register
-  # came about 10 ps before the mean, and the repair met the host inputs by that much more than sign-off
-  # gives them, so the constraints are read again on the extracted route.
+  # constraints are read. Chosen at the tree stage on estimated wires, it can lie 10 ps off the routed
+  # mean, so the constraints are read again on the extraction.
   set ::clock_tree_built 1
   read_sdc $::env(ECTE_FLOW_SDC)
   set_propagated_clock [all_clocks]

@@ -1,9 +1,7 @@
-# Hold repair at the tree stage puts its buffers where a net's loads still share one wire, so a load
-# that is late for setup can sit behind buffers that only its neighbours need (dma_out_ready reaches the
-# output clock gate's enable through three). For each endpoint that misses setup on the clean route by
-# less than the setup margin, that load is moved ahead of the chain's hold buffers, onto the
-# output of its first buffer, and the moved nets are routed again. Hold on the moved branch is left to the
-# repair that follows.
+# Hold repair at the tree stage can leave a load that is late for setup behind hold buffers that only
+# its neighbours need. Such a load is moved onto the output of the chain's first buffer, and hold on the
+# moved branch is left to the repair that follows.
+
 proc buffer_cell {inst} {
   regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
