@@ -9,11 +9,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # pins left over the limits
 # The repair also cures nets at the partitions' edges against neighbours' switching, which no limit asks
-# for. It counts over 2,000 such pins among the limit misses of each round, so a round that mends the
-# last slew misses can be undone because that count rose (8 pins over the slew limit at SS were left in
-# the layout of commit 47ea543). A second call without those cures mends what is left. It makes no hold
-# repair: without the cures, its hold repair put 9,308 hold buffers on ends that met hold already and
-# took the hold buffers from 6.2% to 8.1% of the area.
+# for, and counts those pins with the limit misses, so a round that mends the last slew misses can be
+# undone. A second call without those cures mends what is left. It makes no hold repair, because without
+# the cures its hold repair buffers thousands of ends that meet hold already.
 set_signoff_parts -noise_cures 0
 repair_routed_timing {*}$repair_args -skip_hold
 report_stage_timing "timing on the extracted route, after the repair of the limits"
