@@ -143,14 +143,21 @@ with tiles of 17 um the westmost strip (x under 34.4 um) gave 98 markers, as in 
 47ea543, and the strips east of it 8 to 90; with tiles of 21 um the same strip gave 1, and all of
 the check's rule items passed.
 
+DRC and LVS
+-----------
+
+``signoff run signoff/ecte_top.toml -j 12 --only drc,lvs`` on this layout (37 minutes) passed both: no
+rule beyond a stock block's in 351 of the die's 1,755 windows (437,147 markers in the 17 rules that
+stock blocks break too, against 436,260 on the layout of commit 47ea543), and LVS traced every pin and
+port to its net.
+
 What was not run
 ----------------
 
-The rest of the sign-off command's checks (among them DRC, LVS, IR drop and the constraint audit) were
-not run on this layout in this run; the whole run of commit 47ea543, on the same placement, tree and
-grid, is the latest for them. The flat timing on this layout reads the core reset at -43.3 ps and
-``dma_in_ready`` at -15.4 ps, as before, and hold at +16.1, +8.9 and +2.3 ps at SS, TT and FF: the repair
-traded the host inputs' hold margin for setup (the worst flat hold at FF is now at
-``u_host_ingress.beat_data[598]``). The partition's flow, which times its port budgets from the
-registers chosen at its tree stage too, was not changed; its sign-off passed with it (setup +107.0 ps,
-hold +6.0 ps).
+The rest of the sign-off command's checks (among them the IR drop and the constraint audit) were not
+run on this layout; the whole run of commit 47ea543, on the same placement, tree and grid, is the latest
+for them. The flat timing on this layout reads the core reset at -43.3 ps and ``dma_in_ready`` at
+-15.4 ps, as before, and hold at +16.1, +8.9 and +2.3 ps at SS, TT and FF: the repair traded the host
+inputs' hold margin for setup (the worst flat hold at FF is now at ``u_host_ingress.beat_data[598]``).
+The partition's flow, which also counts its port budgets from the registers chosen at its tree stage,
+was not changed; its sign-off passed with it (setup +107.0 ps, hold +6.0 ps).
