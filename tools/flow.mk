@@ -136,6 +136,7 @@ DRIVER_TYP_LIB = $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 
 define route_rules
 $(1)_ROUTE_FLOW = $$($(1)_FLOW) DONT_USE_CELLS='$(ROUTE_DONT_USE)' ROUTED_REPAIR_TCL=$$(CURDIR)/tools/routed_repair.tcl \
+  ROUTED_EXTRACT_TCL=$$(CURDIR)/tools/routed_extract.tcl \
   $$($(1)_GRT_ARGS)
 
 # each change drops the results from the first stage that reads it; a new placement drops them by date
