@@ -56,7 +56,7 @@ ROUTED_REPAIR ?= 1
 ecte_top_GRT_ARGS = SKIP_INCREMENTAL_REPAIR=1 POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scripts/ecte_top_detail_route_post.tcl \
   ROUTED_REPAIR=$(ROUTED_REPAIR)
 ecte_top_GRT_SCRIPTS = flow/scripts/ecte_top_global_route_post.tcl flow/scripts/ecte_top_detail_route_post.tcl flow/scripts/ecte_top_clock_report.tcl flow/scripts/ecte_rail_cts_report.tcl \
-  flow/scripts/ecte_top_hold_branches.tcl tools/routed_repair.tcl
+  flow/scripts/ecte_top_hold_branches.tcl tools/routed_extract.tcl tools/routed_repair.tcl
 ecte_top_FINAL_SCRIPTS = flow/scripts/ecte_top_final_report.tcl flow/scripts/ecte_top_clock_report.tcl flow/scripts/ecte_rail_cts_report.tcl
 
 include tools/flow.mk

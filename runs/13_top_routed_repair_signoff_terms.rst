@@ -40,7 +40,7 @@ Timed on the flow's own extraction, one corner at a time:
 The register picked on the routed layout in a two-corner session (``gen_entry[2].value[764]``, 697.1 ps)
 lies within 0.7 ps of sign-off's. What is left between the flow's view and sign-off's is about 2 ps,
 which the repair's setup margin of 5 ps covers. The extraction ahead of the repair also reached the
-timing only through a SPEF (the tool says so with LPN-0014), so the report "before repair" and any
+timing only through a SPEF, which the flow did not write there, so the report "before repair" and any
 choice made there rested on global-route estimates.
 
 Limits. The flow's final report did list the pins over the slew limit, and more of them (8 pins,

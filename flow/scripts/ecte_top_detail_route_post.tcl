@@ -90,9 +90,10 @@ if {$::env(ROUTED_REPAIR) && [route_violations] == 0 && [design_is_routed]} {
   write_db $::env(RESULTS_DIR)/5_2_route_clean.odb
 
   source $::env(FLOW_SCRIPTS)/ecte_top_clock_report.tcl
+  source $::env(ROUTED_EXTRACT_TCL)
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_for_timing
 
   # port budgets against the routed tree
   # Each port budget counts from the register nearest the registers' mean clock arrival, chosen when the
@@ -120,7 +121,7 @@ if {$::env(ROUTED_REPAIR) && [route_violations] == 0 && [design_is_routed]} {
     detailed_route {*}$::all_args
     reroute_near_violations
     puts "detailed routing: [route_violations] violations after the hold branches were moved"
-    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+    extract_for_timing
   }
 
   source $::env(ROUTED_REPAIR_TCL)
