@@ -106,8 +106,9 @@ Result
 The layout of commit 5ec02dd, final report on the flow's extraction: setup +6.5 ps at SS, hold +8.3 ps
 at SS and FF, no pin over a limit, 0 router violations, 232,843 cells and 31,783.0 um2 of cell area
 (fill and decap left out). The project's checks on it: hold buffers 6.17% of cell area, SLVT 12.61% of
-cells, scan shift through all 26 chains. The flow of commit 8050b6c, whose scripts differ from it by
-comments, rebuilt the same layout from the clean route: its final DEF and netlist are byte-identical.
+cells, scan shift through all 26 chains. The flows of commits 8050b6c and 363004d, whose scripts differ
+from it by comments and by the extraction's call moving to ``tools/``, rebuilt the same layout from the
+clean route: their final DEF and netlist are byte-identical to it.
 
 Sign-off run
 ------------
