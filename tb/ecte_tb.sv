@@ -100,6 +100,15 @@ module ecte_tb;
   logic [7:0] rail_tx_rst_n = '1;
   logic armed = 1'b0;
 
+  // The design's assertions are judged from the end of the first core reset. The per-unit reset copies
+  // are plain registers, so from a random power-up state the first core edge samples them before the
+  // reset has reached them.
+  initial begin
+    $assertoff;
+    @(posedge core_rst_n);
+    $asserton;
+  end
+
   // dut ports
   logic          scan_en = 1'b0;
   logic          scan_mode = 1'b0;
