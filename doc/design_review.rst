@@ -124,8 +124,8 @@ covers them.
        mW.
      - sign-off power and ir checks of both levels, with the power of each SRAM read from the
        instance list
-     - partition done: IR 0.70% (4.89 mV) in the whole sign-off run of commit c52ba34, with every SRAM at
-       its specified power; on the routed top of commit 9d33d79 the sign-off command's power check passes,
+     - partition done: IR 0.74% (5.17 mV, VSS) in the whole sign-off run of commit 6f3b457, with every SRAM
+       at its specified power; on the routed top of commit 9d33d79 the sign-off command's power check passes,
        and on feed points that follow the grid's M9 straps its IR check reads VDD 4.32% (30.3 mV), over
        the limit (run record Top sign-off run). With M8 and M9 made denser (commit 18620e3) the top reads
        VDD 1.89% (13.2 mV) and VSS 2.03% (14.2 mV), still over the top's 1.2% (run record Top power grid).

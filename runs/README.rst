@@ -516,6 +516,17 @@ and decap.
      - 0
      - 31,783
      - Top repair on the extracted route, judged as sign-off judges it
+   * - partition sign-off with the assertions judged from the end of the power-up reset
+     - 6f3b457
+     - ecte_rail
+     - sign-off
+     - +107.0
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 3,188
+     - Partition gate-level runs from random start values
 
 The layout pictures in ``pictures/`` are made by the flow's picture rule
 (``make runs/pictures/LEVEL_STAGE.png``) from the DEF of that stage; they are generated files.
