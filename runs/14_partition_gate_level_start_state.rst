@@ -61,4 +61,7 @@ cells). The workload figures are those of the present testbench, and the power o
 30 over all modules and 18 of 20 in control logic, with the survivors of the kinds that the testbench
 document lists.
 
-The top's gate-level check was not run with this testbench.
+The top's gate-level check with this testbench (``signoff run signoff/ecte_top.toml -j 6 --only
+gatesim`` on commit 5251771) passed all twelve runs on the top's synthesized netlist, from three random
+starts and all ones. The top's routed netlist was not built for it, so that half of the check was not
+run.
