@@ -21,9 +21,9 @@ Each unit of the top takes its reset from a register that copies the synchronize
 testbench asserts ``core_rst_n`` at 0.1 ns, which clears the synchronizer at once, but the copy
 changes only at the first ``core_clk`` edge (0.555 ns), and that edge is also the first at which the
 assertion is sampled. A trace of the two-state build from seed 1 shows the tracker's reset copy still
-at 1 and ``arr_free_valid`` at 10010100 up to that edge. Seeds 2 and 3 happened to start with the copy
-at 0 or a one-hot value. The four-state simulator reads the disable condition after the edge's updates,
-so ``make bench`` never failed. The registered copies came after the partition's last whole run, so
+at 1 and ``arr_free_valid`` at 10010100 up to that edge. Seeds 2 and 3 passed. The four-state
+simulator did not fail from random start values (the workload run, seeds 1 to 5), and why it does not
+was not looked into. The registered copies came after the partition's last whole run, so
 the check had not met them.
 
 Fix
@@ -41,10 +41,10 @@ in the four-state simulator.
      - commit 47385c8
      - commit 6f3b457
    * - two-state build of the RTL from seeds 1 to 3 and all ones
-     - workload alone run: fails from seed 1 and all ones
+     - workload run only: fails from seed 1 and all ones
      - twelve runs: 48 of 48 pass
    * - ``make bench`` (four-state, thirteen runs)
-     - pass
+     - pass (CI of commit 66bf057, same RTL and testbench)
      - pass
    * - gate-level check of the partition (``signoff run signoff/ecte_rail.toml``)
      - 0 of 13 items (synthesized netlist; the routed netlist was not built)
